@@ -14,7 +14,7 @@
     "rtl/multiply_accumulate.sv",
     "rtl/correlator_lane.sv",
     "rtl/correlator.sv",
-    "rtl/carry_select_adder.sv",
+    "rtl/prefix_adder.sv",
     "rtl/accumulator.sv",
     "rtl/line_ring.sv",
     "rtl/ring_writer.sv",

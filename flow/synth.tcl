@@ -28,14 +28,14 @@ dfflibmap -liberty $cell_lib {*}$dont_use
 opt
 
 setundef -zero
-set period_ps [expr {int($synth_period * 1000)}]
+set delay_ps [expr {int($synth_delay_target * 1000)}]
 set constraints $build/abc.constr
 set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.006"
 close $file
 # abc maps without buffers, since the resizer buffers after placement
-abc -liberty $cell_lib {*}$dont_use -D $period_ps -constr $constraints \
+abc -liberty $cell_lib {*}$dont_use -D $delay_ps -constr $constraints \
   -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
 
 splitnets

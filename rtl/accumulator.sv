@@ -380,19 +380,19 @@ module accumulator #(
     .gated_clk(resolve_clk1)
   );
 
-  carry_select_adder #(.WIDTH(32)) u_resolve_aa (
+  prefix_adder #(.WIDTH(32)) u_resolve_aa (
     .a(selected_pairs[31:0]),
     .b(selected_pairs[63:32]),
     .sum(resolving_aa)
   );
 
-  carry_select_adder #(.WIDTH(32)) u_resolve_bb (
+  prefix_adder #(.WIDTH(32)) u_resolve_bb (
     .a(selected_pairs[95:64]),
     .b(selected_pairs[127:96]),
     .sum(resolving_bb)
   );
 
-  carry_select_adder #(.WIDTH(32)) u_resolve_ab (
+  prefix_adder #(.WIDTH(32)) u_resolve_ab (
     .a(selected_pairs[159:128]),
     .b(selected_pairs[191:160]),
     .sum(resolving_ab)
@@ -407,19 +407,19 @@ module accumulator #(
   end
 
   // add into the 48-bit sums
-  carry_select_adder #(.WIDTH(48)) u_update_aa (
+  prefix_adder #(.WIDTH(48)) u_update_aa (
     .a(read_word[47:0]),
     .b({{16{resolved_squares[31]}}, resolved_squares[31:0]}),
     .sum(updated[47:0])
   );
 
-  carry_select_adder #(.WIDTH(48)) u_update_ab (
+  prefix_adder #(.WIDTH(48)) u_update_ab (
     .a(read_word[95:48]),
     .b({{16{resolved_cross[31]}}, resolved_cross}),
     .sum(updated[95:48])
   );
 
-  carry_select_adder #(.WIDTH(48)) u_update_bb (
+  prefix_adder #(.WIDTH(48)) u_update_bb (
     .a(read_word[143:96]),
     .b({{16{resolved_squares[63]}}, resolved_squares[63:32]}),
     .sum(updated[143:96])

@@ -14,7 +14,7 @@ sources=(
   "$rtl/correlator.sv"
   "$rtl/correlator_lane.sv"
   "$rtl/multiply_accumulate.sv"
-  "$rtl/carry_select_adder.sv"
+  "$rtl/prefix_adder.sv"
   "$rtl/accumulator.sv"
   "$rtl/sram_1p.sv"
   "$rtl/clock_gate.sv"
