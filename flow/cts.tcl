@@ -118,6 +118,37 @@ clock_tree_synthesis -clk_nets [join $leaf_nets " "] -buf_list $cts_buffers -roo
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# the builder leaves up to 16 loads on a branch's first buffer, twice the kit's fanout limit,
+# so such loads are split by place into groups behind buffers of their own
+proc clock_loads {net} {
+  return [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+set split 0
+set pending [lmap port {clk_core clk_tdc pclk} { [$block findBTerm $port] getNet }]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set loads [clock_loads $net]
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set output [expr {[is_buffer [$inst getMaster]] ? [$inst findITerm X] : [$inst findITerm GCLK]}]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+  }
+  if {[llength $loads] <= $clock_fanout || [lsearch -exact $trunk_nets $net] >= 0} continue
+  set loads [lsort -real -index 1 [lmap iterm $loads { list $iterm [lindex [center [$iterm getInst]] 0] [lindex [center [$iterm getInst]] 1] }]]
+  set groups [expr {int(ceil([llength $loads] / double($clock_fanout)))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / [llength $group]}]
+    foreach load $group { [lindex $load 0] disconnect }
+    set output [new_buffer $clock_split_buffer clock_split_[incr split] $x $y $net]
+    foreach load $group { [lindex $load 0] connect $output }
+  }
+}
+puts "$split buffers split clock nets above $clock_fanout loads"
 estimate_parasitics -placement
 
 # common arrival of the clk_core registers, late at the slow corner and early at the fast one
@@ -178,6 +209,7 @@ proc best_point {wanted pin_x pin_y {shortest 1}} {
   set best ""
   foreach point $points {
     lassign $point net arrival x y
+    if {[llength [clock_loads $net]] >= $::clock_fanout} continue
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     for {set length $shortest} {$length <= 6} {incr length} {
       if {$length == 0 && $distance > 100} continue
@@ -268,7 +300,9 @@ set points [tree_points $root_net]
 # its offset; a second round keeps the point and corrects the number of buffers where the first missed by more
 # than half a buffer
 set late_derate 1.05
-set slow_target [expr {[dict get $skew_schedule macros] * 4 / 3}]
+# the offset is cell delay, about 1.7 times as long at the slow corner as at the fast one, and 1.2 times
+# the target at the slow corner keeps both corners inside the tolerance
+set slow_target [expr {[dict get $skew_schedule macros] * 1.2}]
 set hanging {}
 foreach inst $early_macros {
   lassign [pin_place [$inst findITerm A_CLK]] pin_x pin_y

@@ -126,7 +126,7 @@ proc clock_arrival {pin side} {
 }
 
 # parasitics extracted from the routed layout; capacitance spread to the corner as sign-off spreads the nominal rules
-proc extract_corner {corner} {
+proc extract_corner {corner {keep ""}} {
   global build extraction_rules extraction_spread
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $extraction_rules
@@ -140,5 +140,9 @@ proc extract_corner {corner} {
   close $file
   file delete $spef.raw
   read_spef $spef
-  file delete $spef
+  if {$keep ne ""} {
+    file rename -force $spef $keep
+  } else {
+    file delete $spef
+  }
 }

@@ -132,6 +132,10 @@ dict for {clock chains} $scan_chains {
 
 # scan enable on every flop
 set scan_enable [[$block findBTerm scan_en] getNet]
+# from behind the port buffer
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal] && [is_buffer [[$iterm getInst] getMaster]]} { set scan_enable [[[$iterm getInst] findITerm X] getNet] }
+}
 dict for {name inst} $scan_flops { connect_pin $inst SCE $scan_enable }
 
 # stitching, with a buffer at each scan port

@@ -38,7 +38,9 @@ set synth_dont_use {
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 }
 set resize_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2}
-set synth_period 8.333
+# abc's delay target is the clk_core period less what abc cannot see: clock to output 0.42 ns,
+# setup 0.35, uncertainty 0.25, derate 0.4 and about 0.9 of wire and repair buffers
+set synth_delay_target 6.0
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
@@ -97,6 +99,7 @@ set macro_offset_slow 0.33
 # placement
 set place_density 0.60
 set tie_separation 5
+set macro_register_distance 22
 
 # scan chains by clock, each running east along the lower half of its band and back along the upper half
 set scan_chains {clk_core {0 1 2 3 4 5} clk_tdc {6} pclk {7}}
@@ -119,6 +122,8 @@ set cts_cluster_size 8
 set cts_cluster_diameter 150
 set cts_buffer_distance 200
 set offset_buffer sg13g2_buf_4
+set clock_fanout 8
+set clock_split_buffer sg13g2_buf_8
 
 # delay cells at macro inputs, counted in the hold budget
 set macro_input_delay sg13g2_dlygate4sd1_1

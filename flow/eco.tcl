@@ -1,0 +1,74 @@
+source flow/settings.tcl
+source flow/lib.tcl
+
+load_stage 7_route corners
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_parasitics
+set_dont_use $resize_dont_use
+set block [ord::get_db_block]
+
+# parasitics of the routed layout at each corner, extracted by flow/extract.tcl
+dict for {corner spread} $extraction_spread { read_spef -corner $corner $build/7_route_$corner.spef }
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# every cell as routed, to find what the repairs change
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# fanout and slew, then hold in both modes
+set eco_hold_margin 0.02
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
+read_sdc constraints/shift.sdc
+repair_timing -hold -hold_margin $eco_hold_margin
+read_sdc constraints/func.sdc
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# only new and changed cells move in legalization
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} { $inst setPlacementStatus [lindex [dict get $before $name] 3] }
+}
+check_placement -verbose
+puts "[llength $changed] cells added or resized"
+
+# wires of every net that touches a new, resized or moved cell are routed again
+global_route -start_incremental
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "[dict size $nets] nets routed again"
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -end_incremental -congestion_report_file $build/reports/8_eco_congestion.rpt
+detailed_route -output_drc $build/reports/8_eco_drc.rpt -save_guide_updates -verbose 1
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+  detailed_route -output_drc $build/reports/8_eco_drc.rpt -save_guide_updates -verbose 1
+}
+check_antennas
+
+save_stage 8_eco
