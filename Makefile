@@ -13,7 +13,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/lib.tcl
 # a stage runs again only when the content of one of its inputs changes
 stamp = @mkdir -p $(FLOW)/stamps $(FLOW)/logs; md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place reports check-floorplan clean-flow scan cts route final gds final-reports skew-table hold-share scan-sim all-flow FORCE
+.PHONY: synth floorplan pdn place reports check-floorplan clean-flow scan cts route eco final gds final-reports skew-table hold-share scan-sim reset-sim all-flow views signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY: $(FLOW)/stamps/report_func.md5 $(FLOW)/stamps/report_shift.md5
 
@@ -51,6 +51,7 @@ $(FLOW)/reports/4_place_%.txt: $(FLOW)/stamps/report_%.md5
 scan: $(FLOW)/5_scan.odb
 cts: $(FLOW)/6_shift.odb
 route: $(FLOW)/7_route.odb
+eco: $(FLOW)/9_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -74,7 +75,20 @@ $(FLOW)/stamps/route.md5: $(FLOW)/6_shift.odb FORCE
 $(FLOW)/7_route.odb: $(FLOW)/stamps/route.md5
 	$(OPENROAD) flow/route.tcl > $(FLOW)/logs/7_route.log 2>&1
 
-$(FLOW)/stamps/final.md5: $(FLOW)/7_route.odb FORCE
+# the last violations are repaired on the routed database, in two rounds, each on parasitics extracted from the round before
+$(FLOW)/stamps/eco1.md5: $(FLOW)/7_route.odb FORCE
+	$(call stamp,$< flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SCRIPTS))
+$(FLOW)/8_eco.odb: $(FLOW)/stamps/eco1.md5
+	STAGE=7_route $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/7_route_extract.log 2>&1
+	ECO_FROM=7_route ECO_TO=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/8_eco.log 2>&1
+
+$(FLOW)/stamps/eco2.md5: $(FLOW)/8_eco.odb FORCE
+	$(call stamp,$< flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SCRIPTS))
+$(FLOW)/9_eco.odb: $(FLOW)/stamps/eco2.md5
+	STAGE=8_eco $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/8_eco_extract.log 2>&1
+	ECO_FROM=8_eco ECO_TO=9_eco $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/9_eco.log 2>&1
+
+$(FLOW)/stamps/final.md5: $(FLOW)/9_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_SCRIPTS))
 $(FLOW)/final.odb: $(FLOW)/stamps/final.md5
 	$(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1
@@ -96,10 +110,26 @@ hold-share: $(FLOW)/final.odb
 	DATABASE=$(FLOW)/final.odb $(OPENROAD) tests/hold_share.tcl
 scan-sim: $(FLOW)/final.odb
 	python3 tests/scan_shift.py --build $(FLOW)
+reset-sim: $(FLOW)/final.odb
+	python3 tests/reset_sim.py --build $(FLOW)
 
 # every result from the committed files
 all-flow: $(FLOW)/final.gds reports final-reports
-	$(MAKE) skew-table hold-share scan-sim
+	$(MAKE) skew-table hold-share scan-sim reset-sim
+
+# hand-off views: abstract, netlist, constraints and GDS, then timing and parasitics one corner a session
+VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+views: $(FLOW)/final.gds
+	$(OPENROAD) flow/abstract.tcl > $(FLOW)/logs/abstract.log 2>&1
+	for corner in $(VIEW_CORNERS); do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# the whole sign-off on the rebuilt design, after the project's own checks
+SIGNOFF_JOBS ?= 8
+signoff:
+	-$(MAKE) -k all-flow views
+	signoff run signoff/rics.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/rics
 
 check-floorplan: $(FLOW)/4_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
