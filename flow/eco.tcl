@@ -1,7 +1,9 @@
 source flow/settings.tcl
 source flow/lib.tcl
 
-load_stage 7_route corners
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_stage $from corners
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_parasitics
@@ -9,7 +11,7 @@ set_dont_use $resize_dont_use
 set block [ord::get_db_block]
 
 # parasitics of the routed layout at each corner, extracted by flow/extract.tcl
-dict for {corner spread} $extraction_spread { read_spef -corner $corner $build/7_route_$corner.spef }
+dict for {corner spread} $extraction_spread { read_spef -corner $corner $build/${from}_$corner.spef }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -17,6 +19,36 @@ report_worst_slack -min -digits 3
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+
+# a macro clocked too early at the slow corner gets one more offset buffer at its clock pin
+set late_derate 1.05
+set slow_target [expr {[dict get $skew_schedule macros] * 1.2}]
+set offset_excess 0.08
+proc macro_offset {inst} {
+  set late {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    set arrival [clock_arrival $pin max]
+    if {$arrival ne ""} { lappend late $arrival }
+  }
+  set common [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  return [expr {($common - [clock_arrival [get_pins [$inst getName]/A_CLK] max]) / $::late_derate}]
+}
+set macros [find_macros]
+foreach role $early_roles {
+  set inst [dict get $macros $role]
+  set offset [macro_offset $inst]
+  puts [format "%s offset %.3f ns at the slow corner" $role $offset]
+  if {$offset - $slow_target <= $offset_excess} continue
+  set iterm [$inst findITerm A_CLK]
+  set box [$iterm getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set y [expr {$y + ($y > [lindex [center $inst] 1] ? 25 : -25)}]
+  insert_buffer -net [[$iterm getNet] getName] -buffer_cell $offset_buffer -location [list $x $y] \
+    -buffer_name clk_core_offset_${to}_$role -net_name clk_core_offset_${to}_$role
+  [$iterm getNet] setSigType CLOCK
+  puts [format "%s offset buffer added at its clock pin" $role]
 }
 
 # fanout and slew, then hold in both modes
@@ -57,18 +89,28 @@ foreach inst $changed {
     dict set nets [$net getName] $net
   }
 }
+# the router cannot read back its own off-grid pin access at the macro pins (DRT-1010), so those signal
+# nets go too; the clock nets keep their wires, so that the macro offsets stay as measured
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    dict set nets [$net getName] $net
+  }
+}
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "[dict size $nets] nets routed again"
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-global_route -end_incremental -congestion_report_file $build/reports/8_eco_congestion.rpt
-detailed_route -output_drc $build/reports/8_eco_drc.rpt -save_guide_updates -verbose 1
+global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
+detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
-  detailed_route -output_drc $build/reports/8_eco_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
 }
 check_antennas
 
-save_stage 8_eco
+save_stage $to
