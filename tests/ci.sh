@@ -23,7 +23,7 @@ step() {
 step lock signoff lock
 step model python3 -m pytest -q tests
 step units bash tests/unit/run.sh
-step signoff-function signoff run signoff/rics.toml --only lock,design,bench,mutants --out build/ci/function
+step signoff-function signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step synthesis make synth
 step place make place
 step table-pins make check-table-pins
