@@ -51,7 +51,7 @@ $(FLOW)/reports/4_place_%.txt: $(FLOW)/stamps/report_%.md5
 scan: $(FLOW)/5_scan.odb
 cts: $(FLOW)/6_shift.odb
 route: $(FLOW)/7_route.odb
-eco: $(FLOW)/9_eco.odb
+eco: $(FLOW)/8_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -75,20 +75,14 @@ $(FLOW)/stamps/route.md5: $(FLOW)/6_shift.odb FORCE
 $(FLOW)/7_route.odb: $(FLOW)/stamps/route.md5
 	$(OPENROAD) flow/route.tcl > $(FLOW)/logs/7_route.log 2>&1
 
-# the last violations are repaired on the routed database, in two rounds, each on parasitics extracted from the round before
-$(FLOW)/stamps/eco1.md5: $(FLOW)/7_route.odb FORCE
+# the last violations are repaired on the routed database, on parasitics extracted in a session of their own
+$(FLOW)/stamps/eco.md5: $(FLOW)/7_route.odb FORCE
 	$(call stamp,$< flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SCRIPTS))
-$(FLOW)/8_eco.odb: $(FLOW)/stamps/eco1.md5
+$(FLOW)/8_eco.odb: $(FLOW)/stamps/eco.md5
 	STAGE=7_route $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/7_route_extract.log 2>&1
 	ECO_FROM=7_route ECO_TO=8_eco $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/8_eco.log 2>&1
 
-$(FLOW)/stamps/eco2.md5: $(FLOW)/8_eco.odb FORCE
-	$(call stamp,$< flow/extract.tcl flow/eco.tcl constraints/func.sdc constraints/shift.sdc $(FLOW_SCRIPTS))
-$(FLOW)/9_eco.odb: $(FLOW)/stamps/eco2.md5
-	STAGE=8_eco $(OPENROAD) flow/extract.tcl > $(FLOW)/logs/8_eco_extract.log 2>&1
-	ECO_FROM=8_eco ECO_TO=9_eco $(OPENROAD) flow/eco.tcl > $(FLOW)/logs/9_eco.log 2>&1
-
-$(FLOW)/stamps/final.md5: $(FLOW)/9_eco.odb FORCE
+$(FLOW)/stamps/final.md5: $(FLOW)/8_eco.odb FORCE
 	$(call stamp,$< flow/final.tcl $(FLOW_SCRIPTS))
 $(FLOW)/final.odb: $(FLOW)/stamps/final.md5
 	$(OPENROAD) flow/final.tcl > $(FLOW)/logs/final.log 2>&1

@@ -52,7 +52,8 @@ foreach role $early_roles {
 }
 
 # fanout and slew, then hold in both modes
-set eco_hold_margin 0.02
+# the margin covers the offset buffers above, whose nets have no parasitics until they are routed
+set eco_hold_margin 0.06
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin
 read_sdc constraints/shift.sdc
@@ -86,16 +87,6 @@ foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
-  }
-}
-# the router cannot read back its own off-grid pin access at the macro pins (DRT-1010), so those signal
-# nets go too; the clock nets keep their wires, so that the macro offsets stay as measured
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     dict set nets [$net getName] $net
   }
 }

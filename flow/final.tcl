@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/lib.tcl
 
-load_stage 9_eco
+load_stage 8_eco
 
 # fill only: decap cells break M1.b
 filler_placement $fill_cells
