@@ -128,7 +128,7 @@ The lag word for (r, c) is at address r x 32 + c and holds AA, AB and BB, 48 bit
    * - A2 (512x16)
      - 143:128 (BB[47:32])
 
-Hand-off pairs are resolved by a carry-propagate adder, sign-extended and added to the word read from the macros, in a pipeline with a register at each macro: address and write registers before the macros, read registers after them, and the adders between. A hand-off needs one read and one write. ``LANES`` hand-offs take at most 2 x ``LANES`` + 4 cycles, far less than a pass, so two passes never update the same lag within the pipeline depth. An assertion checks it.
+Hand-off pairs are resolved by a carry-propagate adder (a Kogge-Stone prefix tree, as are the 48-bit update adders), sign-extended and added to the word read from the macros, in a pipeline with a register at each macro: address and write registers before the macros, read registers after them, and the adders between. A hand-off needs one read and one write. ``LANES`` hand-offs take at most 2 x ``LANES`` + 4 cycles, far less than a pass, so two passes never update the same lag within the pipeline depth. An assertion checks it.
 
 After the release of ``rst_core_n``, and whenever a window is abandoned after it added sums, all 512 words are written to zero (512 cycles) before any hand-off enters the pipeline (DR3). After a window closes and its last line is correlated, the correlator pauses and the accumulator streams the 512 lags in address order, five words each, writing every word back as zero.
 
@@ -195,7 +195,7 @@ Clocks and timing plan
 
 Timing uses 5% on-chip variation on cells and nets at slow_1p08V_125C with maximum RC and fast_1p32V_m40C with minimum RC. The typical corner gives power. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0, in ``shift`` mode both are 1.
 
-The critical path is the macro read. Clock to ``A_DOUT`` of a 512-word macro is 6.4 to 6.7 ns at the slow corner, so every macro output goes straight into a register beside the macro. The clk_core macros are clocked early by a scheduled offset. Made of cell delay, an offset of target t is about 1.33 t at the slow corner and 0.67 t at the fast corner. A target of 0.45 ns would use the whole 150 ps tolerance on the corner spread alone, so the target is 0.25 ns (about 0.33 ns slow and 0.17 ns fast). That leaves about 65 ps for the spread among the eight macros at each corner, and gives the read path about 1.3 ns at the slow corner. The registers that drive macro inputs stay on the common arrival, with no logic after them, within 100 um of the macro pins.
+The critical path is the macro read. Clock to ``A_DOUT`` of a 512-word macro is 6.4 to 6.7 ns at the slow corner, so every macro output goes straight into a register beside the macro. The clk_core macros are clocked early by a scheduled offset. Made of cell delay, an offset is about 1.7 times as long at the slow corner as at the fast one. A target of 0.45 ns would use the whole 150 ps tolerance on the corner spread alone, so the target is 0.25 ns. The tree aims at 0.30 ns at the slow corner, which is about 0.17 ns at the fast corner, and leaves about 70 ps for the spread among the eight macros at the fast corner and 100 ps at the slow corner. The read path gains that 0.30 ns at the slow corner. A macro whose routed offset is beyond the tolerance gets one more buffer at its clock pin in the routed ECO. The registers that drive macro inputs stay on the common arrival, with no logic after them, and each macro's read and input registers are placed in front of its pins.
 
 The macros' hold times at the slow corner are large (about 0.95 ns on ``A_DIN``, 0.85 ns on ``A_ADDR``). Every ``A_DIN`` and ``A_ADDR`` pin of the clk_core macros gets one delay cell, sized for the 0.25 ns offset, and every input of the weight table, which has no offset, gets one larger delay cell. These cells count in the hold-buffer budget (8% of standard-cell area).
 

@@ -184,10 +184,34 @@ Where the specification leaves a choice, the bench takes the reading below.
 * ``WINDOW_LOST`` is only judged for stops where the window already held a closed line before the stop.
 * A ``STATUS`` event raised just before ``presetn`` may be recorded after its release, so the bench leaves 2 us before judging ``STATUS`` after ``presetn``.
 
+Netlist simulations
+-------------------
+
+Two short simulations of the routed netlist (``final.v``) stand beside the bench. Both build their cell models from the kit's typical Liberty with Yosys and use ``tests/cases/sg13g2_slgcp_1.v`` for the clock gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - simulator
+     - what passes
+     - seen to fail
+   * - ``make scan-sim`` (``tests/scan_shift.py``)
+     - Verilator
+     - a pattern shifted through each of the eight chains in shift mode comes out unchanged, with the chain lengths that the scan stage reports
+     - ``--break-chain N`` ties the first scan input of chain N low in a copy of the netlist
+   * - ``make reset-sim`` (``tests/reset_sim.py``)
+     - Icarus, four-state
+     - ``ph_ready``, ``res_valid``, ``apb_pready`` and ``apb_pslverr`` are 0 or 1 at every instant from 1 ns, through the power-up reset of all three domains (100 ns, the minimum length) and through each reset alone afterwards
+     - ``--break-reset res_valid`` (or ``ph_ready``) ties high the reset of the flip-flop that drives the output
+
+In the reset simulation every flip-flop and SRAM word starts unknown. The flip-flop models are made four-state: an unknown reset or an edge from an unknown clock leaves unknown every bit that it could change. The SRAM model makes unknown every word and output bit that an unknown clock, enable, write or address could touch, and its outputs stay unknown until the first read. The kit's own cell models do not compile in Icarus 13 (edge-sensitive ``ifnone`` paths), so they are not used. Data outputs are reported and not judged. Two ``scan_out`` bits stay unknown after reset, because their chains end on read registers without reset that an idle block never loads.
+
+The reset simulation finds outputs that are unknown, not resets that are missing. A flip-flop without its reset is often brought to a known value by its own logic within a clock while the other resets are held, so removing the reset of ``apb_pready`` passed. It applies each reset alone to an idle block, at one clock phase, with no access in the first cycle after the reset. Those cases are tested by the bench runs ``resets`` and ``resets_min`` on the RTL.
+
 Not covered
 -----------
 
 * A table access while a record is in the binner pipeline cannot be timed from the ports.
 * A status event and its write-1-to-clear in the same ``pclk`` cycle, and two ``CONTROL`` writes during one transfer, are not provoked.
 * ``LANES`` other than the built value: the bench does not override parameters.
-* Scan shift: covered by the project's own scan simulation.

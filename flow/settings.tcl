@@ -128,7 +128,8 @@ set clock_split_buffer sg13g2_buf_8
 # delay cells at macro inputs, counted in the hold budget
 set macro_input_delay sg13g2_dlygate4sd1_1
 set table_input_delay sg13g2_dlygate4sd3_1
-set hold_margin 0.05
+# routing moves hold by up to 0.06 ns against the placement estimate, so repair keeps that much in hand
+set hold_margin 0.08
 
 # routing: Metal2 is the crowded layer; Metal5 is free in the channel for the clock trunk
 set clock_layer_min Metal4

@@ -132,6 +132,7 @@ reason = "asserted asynchronously, released through the pclk reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["u_core_reset.second_stage", "u_tdc_reset.second_stage"]
+to = ["u_fifo.u_core_running_sync.first_stage", "u_registers.u_core_running_sync.first_stage", "u_fifo.u_tdc_running_sync.first_stage", "u_registers.u_tdc_running_sync.first_stage"]
 reason = "the other domains learn of a clk_core or clk_tdc reset through bit synchronizers that the synchronized reset clears"
 
 [[crossing]]
