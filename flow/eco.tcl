@@ -15,6 +15,11 @@ dict for {corner spread} $extraction_spread { read_spef -corner $corner $build/$
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# new and changed nets from here on are routed at the end
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+global_route -start_incremental
+
 # every cell as routed, to find what the repairs change
 set before {}
 foreach inst [$block getInsts] {
@@ -24,7 +29,7 @@ foreach inst [$block getInsts] {
 # a macro clocked too early at the slow corner gets one more offset buffer at its clock pin
 set late_derate 1.05
 set slow_target [expr {[dict get $skew_schedule macros] * 1.2}]
-set offset_excess 0.08
+set offset_excess 0.10
 proc macro_offset {inst} {
   set late {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
@@ -55,9 +60,10 @@ foreach role $early_roles {
 # the margin covers the offset buffers above, whose nets have no parasitics until they are routed
 set eco_hold_margin 0.06
 repair_design
-repair_timing -hold -hold_margin $eco_hold_margin
-read_sdc constraints/shift.sdc
-repair_timing -hold -hold_margin $eco_hold_margin
+foreach mode {func shift} {
+  read_sdc constraints/$mode.sdc
+  if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $eco_hold_margin }
+}
 read_sdc constraints/func.sdc
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -80,28 +86,33 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 puts "[llength $changed] cells added or resized"
 
-# wires of every net that touches a new, resized or moved cell are routed again
-global_route -start_incremental
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set nets [$net getName] $net
+# wires of every net that touches a new, resized or moved cell are routed again; with no change
+# the routed database stands as it is
+if {[llength $changed]} {
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets [$net getName] $net
+    }
   }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "[dict size $nets] nets routed again"
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
-detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
-for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+  # the router breaks trunk nets that it reads back with their non-default rule (DRT-0206, open pins),
+  # so the trunk is routed again from its guides along with the changed nets
+  foreach net [$block getNets] {
+    if {[string match clk_core_trunk_* [$net getName]]} { dict set nets [$net getName] $net }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "[dict size $nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $build/reports/${to}_congestion.rpt
   detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+    detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
+  }
+  check_antennas
 }
-check_antennas
 
 save_stage $to
