@@ -11,4 +11,4 @@ set_parasitics
 set views $build/views
 file mkdir $views
 extract_corner $corner $views/rics_$corner.spef
-write_timing_model -corner $corner $views/rics_$corner.lib
+write_timing_model -library_name rics_$corner -cell_name rics $views/rics_$corner.lib

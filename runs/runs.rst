@@ -49,3 +49,21 @@ Runs
      - 0 (global route)
      - 0 router violations, deck not run
      - 690,521
+   * - route-03
+     - 1fc208e
+     - GDS; sign-off parasitics failed (100 nets left open by the ECO)
+     - +0.077 (own extraction)
+     - 0
+     - +0.013 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations; 100 opens in sign-off LVS
+     - 699,927
+   * - route-04
+     - fc7af54
+     - GDS and whole sign-off run
+     - +0.137
+     - 0
+     - +0.020 (func and shift, fast)
+     - 0 (global route)
+     - see route-04.rst
+     - 700,685
