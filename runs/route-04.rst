@@ -104,3 +104,64 @@ Other checks
      - global route without overflow (it stops on any), 0 detailed-route violations after the ECO, 0 antenna violations; wire 554,607 um on Metal2, 830,272 on Metal3, 221,847 on Metal4, 554,863 on Metal5, nothing above
    * - cells
      - 31,724 logic cells after synthesis (4,901 flip-flops), 700,685 um2 of standard cells after routing
+
+Sign-off
+--------
+
+``signoff run signoff/rics.toml -D flow=... -j 10 --record`` on this database, 57 minutes, most of it DRC (3,088 s)::
+
+    PASS  structure    7 of 7 items passed        note: unread inputs that are listed: 24
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  lvs          12 of 12 items passed      note: black boxes, not checked inside: the kit's SRAMs
+    PASS  crossings    14 of 14 items passed      note: listed with a reason, and not verified: the two FIFO pointer clears
+    PASS  clocks       22 of 22 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  power        5 of 5 items passed        note: glitch power is left out
+    PASS  mutants      2 of 2 items passed        survivors 3, 18 (all) and 100 (control)
+    PASS  rtl          6 of 6 items passed
+    PASS  ir           2 of 2 items passed        note: static, VDD and VSS each over its 51 pin shapes on TopMetal1
+    PASS  drc          3 of 3 items passed        note: density was not checked
+    SIGNOFF PASS rics: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack, func slow / typical / fast
+     - +0.137 / +2.901 / +3.572 ns
+   * - hold slack, func slow / typical / fast
+     - +0.108 / +0.109 / +0.020 ns (shift within 0.1 ps of func)
+   * - clock latency, skew and slew at the registers
+     - 1.859 ns, 0.457 ns, 97 ps (slow)
+   * - power on the workload, typical corner
+     - 49.0 mW (clock 18.9, sequential 15.7, macros 8.8, combinational 5.6, leakage 0.013)
+   * - static IR drop
+     - 0.076% (0.92 mV)
+   * - core, die
+     - 3,849.6 x 858.06 um (3,303,188 um2), 3,870.16 x 882.0 um (3,413,481 um2)
+   * - utilization (cells and macros over the core)
+     - 56.8%
+   * - coverage, lines and branches
+     - 99.6%, 98.3%
+   * - mutants caught, all and control
+     - 28 of 30, 19 of 20
+   * - DRC and router violations
+     - 0 and 0
+
+The first whole run, on route-01's database, had passed DRC and LVS but failed structure (unread inputs not listed) and crossings (no entries), and several checks could not run because an RTL file was renamed during it. Those entries are now in ``signoff/rics.toml`` with their reasons.
+
+Left unchecked
+--------------
+
+- Metal density (the DRC check's note), and the inside of the kit's SRAMs in LVS.
+- The two FIFO pointer clears are listed as crossings of scheme ``other``, taken on their reason and not verified by structure.
+- Glitch power, since the workload activity comes from a zero-delay run.
+- The ``overflow`` bench run is outside the sign-off list, so mutant 18, which it catches, counts as a survivor there.

@@ -2,32 +2,30 @@
 
 Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope ASIC. Photon records from the TDC are binned into pixels through a lifetime-filter table, every pixel is sent to the host and kept in a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums, which are streamed out after a window of 1 to 64 frames. It is one flat block, `rics`, in IHP SG13G2, with three asynchronous clocks (`clk_core` 120 MHz, `clk_tdc` 80 MHz, `pclk` 50 MHz) and nine SRAM macros.
 
-![Routed layout, route-01](runs/route-01-small.png)
+![Routed layout, route-04](runs/route-04-small.png)
 
-The picture shows the routed design of run route-01: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
+The picture shows the routed design of run route-04: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
 
 ## Targets and results
 
-Figures are from the runs named in the last column (records in runs/), on the RTL and flow of the commit that each record gives, measured by the project's own scripts. The design is not signed off: the whole sign-off run has not been made, and the timing figures are not yet the sign-off command's.
+Figures are from run route-04 (commit fc7af54, record in runs/route-04.rst): the own scripts' figures from `make all-flow`, and the sign-off figures from `signoff run signoff/rics.toml` on the same database. The design is not signed off: see Status.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clk_core setup, slow corner | WNS >= 0 at 8.333 ns | -0.219 ns routed (TNS -0.776 ns), the accumulator's 48-bit update adder | route-01 |
-| clk_tdc setup, slow corner | WNS >= 0 at 12.5 ns | +0.543 ns routed | route-01 |
-| pclk setup, slow corner | WNS >= 0 at 20 ns | +4.985 ns routed | route-01 |
-| hold, slow and fast corners, func and shift | WNS >= 0 | +0.019 ns worst in func; -0.011 ns in shift at the fast corner (one FIFO bit) | route-01 |
-| clk_core insertion delay | <= 2.7 ns | 1.944 ns slow, 0.908 ns fast | route-01 |
-| clk_core skew outside scheduled groups | <= 0.6 ns | 0.419 ns slow, 0.202 ns fast | route-01 |
-| macro clock offsets | within 150 ps of the 0.25 ns target, within 1.0 ns of the common arrival | 7 of 8 met at both corners; ring bank R2 0.442 ns at the slow corner | route-01 |
-| hold buffers | < 8% of standard-cell area | 2.66% | route-01 |
-| port delays | photon 5.0 ns, result 3.3 ns, APB 10 ns | in the SDC of both modes; `signoff --early` sdc check passes | place-02 |
-| starting utilization | 52% | 52.0% at floorplan, 53.9% placed | place-02 |
-| outline | rectangle near 4.5:1 | core 3,849.6 x 861.8 um (4.47:1) | place-02 |
-| static IR drop | <= 3% per rail | not run | |
-| line cycles | <= 33,792 | 33,446, bench workload run | signoff function run at 34d417e |
-| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.3% of branches | signoff function run at 34d417e |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | signoff function run at 34d417e |
-| cells | about 30,000, ceiling 60,000 | 31,253 logic cells, 4,901 flip-flops | place-02 |
+| target | limit | measured (route-04) |
+|---|---|---|
+| setup, slow corner, func | WNS >= 0 | clk_core +0.137 ns, clk_tdc +0.398 ns, pclk +4.998 ns |
+| hold, slow and fast corners, func and shift | WNS >= 0 | +0.020 ns worst (fast corner, both modes), +0.108 ns at the slow corner |
+| clk_core insertion delay | <= 2.7 ns | 2.063 ns slow, 0.995 ns fast |
+| clk_core skew outside scheduled groups | <= 0.6 ns | 0.457 ns slow, 0.274 ns fast |
+| macro clock offsets | within 150 ps of the 0.25 ns target, within 1.0 ns of the common arrival | 7 of 8 met at both corners; ring bank R3 0.409 ns at the slow corner, 9 ps over |
+| hold buffers | < 8% of standard-cell area | 3.38% (delay cells on macro inputs included) |
+| port delays | photon 5.0 ns, result 3.3 ns, APB 10 ns | in the SDC of both modes; sign-off sdc and constrained checks pass |
+| starting utilization | 52% | 52.0% at floorplan; 56.8% routed (cells and macros over the core) |
+| outline | rectangle near 4.5:1 | core 3,849.6 x 858.06 um (4.49:1), die 3,870.16 x 882.0 um |
+| static IR drop | <= 3% per rail | 0.076% worst (0.92 mV on VDD, 0.87 mV on VSS), each rail fed over its 51 TopMetal1 pin shapes, at 49.0 mW on the workload |
+| line cycles | <= 33,792 | 33,446, bench workload run |
+| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.3% of branches |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) |
+| cells | about 30,000, ceiling 60,000 | 31,715 logic cells (sign-off count), 4,901 flip-flops, 44,138 placed cells with buffers, ties and hold cells |
 
 ## Running
 
@@ -39,13 +37,17 @@ which needs the installed tools of the machine: `signoff` (the project's sign-of
 
 | target | what it does |
 |---|---|
-| `make ci` | model tests, unit bench, `signoff run --only lock,design,bench,mutants`, synthesis, placement, floorplan and weight-table pin checks, and `signoff run --early` on the placed database |
+| `make ci` | model tests, unit bench, `signoff run --only lock,design,bench,coverage,mutants`, synthesis, placement, floorplan and weight-table pin checks, and `signoff run --early` on the placed database |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each saved as a database in `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-table-pins` | traces every weight-table pin to a flip-flop without reset |
-| `make scan`, `cts`, `route`, `final`, `gds` | scan stitching, clock tree and repair, routing, final database and GDS |
-| `make final-reports`, `skew-table`, `hold-share`, `scan-sim` | timing of the routed block per mode and corner, the skew table, the hold-buffer share and the scan shift simulation |
+| `make scan`, `cts`, `route`, `eco`, `final`, `gds` | scan stitching, clock tree and repair, routing, the hold and offset ECO on the routed database, final database and GDS |
+| `make final-reports`, `skew-table`, `hold-share`, `scan-sim`, `reset-sim` | timing of the routed block per mode and corner, the skew table, the hold-buffer share, the scan shift simulation and the four-state reset simulation |
 | `make all-flow` | every flow result, from synthesis to GDS and the checks above |
+| `make views` | hand-off views in `build/flow/views/`: LEF abstract, netlist, GDS, SDC of both modes, and Liberty and SPEF of each timing corner |
+| `make signoff` | `make all-flow views`, then the whole `signoff run signoff/rics.toml` (hours) |
+
+The block is flat, so timing across levels needs no script of its own: sign-off times the whole block.
 
 `build/` is a scratch folder and is never committed.
 
@@ -65,17 +67,20 @@ which needs the installed tools of the machine: `signoff` (the project's sign-of
 
 ## Status
 
-The specification (doc/), the reference model, the RTL at `LANES` = 4, the top-level testbench and the flow are in place. `signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants` passes, and `--early` on the placed database gives SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing.
+The RTL is frozen at `LANES` = 4 from commit fc7af54 on. Further RTL changes come as ECOs on the frozen design. The outline at freeze, from the whole sign-off run on route-04:
 
-The flow also runs to a routed database and GDS (route-01), with scan chains, the clk_core trunk and macro offset taps, and the macro-input delay cells.
+| outline | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 3,849.6 | 858.06 | 3,303,188 |
+| die | 3,870.16 | 882.0 | 3,413,481 |
+
+The whole `signoff run signoff/rics.toml` on route-04 (both modes, both corners) gave SIGNOFF PASS: 29 checks passed, among them setup and hold in both modes at all three corners, electrical limits, parasitics, crossings, equivalence and the RTL match, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). Frozen, rebuilt, levels, faults and record had nothing to judge. Its figures are in runs/signoff.csv and its report in runs/route-04.rst. The scan shift and reset simulations and the hold-buffer share pass too. The design is still not signed off as a whole, because the project's own skew table misses one offset (below).
 
 Open:
 
-- clk_core setup misses by 0.219 ns at the slow corner, shift-mode hold by 0.011 ns at the fast corner, and ring bank R2's clock offset by 42 ps at the slow corner (runs/route-01.rst).
-- 8-bit carry-select blocks made the update adder slower, not faster (route-02, withdrawn). The update add needs a pipeline stage or a parallel-prefix carry.
-- The whole `signoff run signoff/rics.toml` has not been made, so DRC, LVS, IR drop, power, gate-level simulation, equivalence, crossings and sign-off timing are unmeasured, and no pending list exists yet.
-- The Metal5 core straps of the plan are left out of the grid (specification, Floorplan), so the rows are fed from TopMetal1 only.
+- The project's own skew table misses one macro offset: ring bank R3 is 0.409 ns ahead at the slow corner, 9 ps beyond the 150 ps tolerance (signoff/pending, runs/route-04.rst). The routed ECO measures offsets before it routes the clock trunk again, and that routing moves the ring banks' offsets by up to 0.04 ns.
+- The ECO routes the clock trunk again in every run that changes a cell, because the router leaves trunk nets open when it reads them back with their non-default rule.
+- The Metal5 core straps of the plan are left out of the grid (specification, Floorplan), so the rows are fed from TopMetal1 only. The static drop is far inside the limit all the same.
 - About 5,500 tie cells, most of them on the reset pins of flip-flops without reset (runs/place-02.rst).
-- Two mutants survive with no port-visible effect that the specification fixes (verification plan).
-
-The block is flat, so no flat-timing script across levels is needed. RTL is not frozen.
+- Three mutants survive in the sign-off draw. Two have no port-visible effect that the specification fixes. The third (the overflow event sender's pending flag) is caught by the bench run `overflow`, which stays outside the sign-off list because of its length (verification plan).
+- The reset simulation finds unknown control outputs, not missing resets (verification plan).
