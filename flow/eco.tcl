@@ -26,10 +26,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
 
-# a macro clocked too early at the slow corner gets one more offset buffer at its clock pin
+# a macro clocked too early at the slow corner gets one more offset buffer at its clock pin; the limit keeps
+# 0.04 ns in hand, since routing the trunk again below moves the offsets by up to that much
 set late_derate 1.05
-set slow_target [expr {[dict get $skew_schedule macros] * 1.2}]
-set offset_excess 0.10
+set offset_limit [expr {[dict get $skew_schedule macros] + 0.15 - 0.04}]
+set offset_buffers 0
 proc macro_offset {inst} {
   set late {}
   foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
@@ -44,7 +45,7 @@ foreach role $early_roles {
   set inst [dict get $macros $role]
   set offset [macro_offset $inst]
   puts [format "%s offset %.3f ns at the slow corner" $role $offset]
-  if {$offset - $slow_target <= $offset_excess} continue
+  if {$offset <= $offset_limit} continue
   set iterm [$inst findITerm A_CLK]
   set box [$iterm getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
@@ -54,6 +55,7 @@ foreach role $early_roles {
     -buffer_name clk_core_offset_${to}_$role -net_name clk_core_offset_${to}_$role
   [$iterm getNet] setSigType CLOCK
   puts [format "%s offset buffer added at its clock pin" $role]
+  incr offset_buffers
 }
 
 # fanout and slew, then hold in both modes
@@ -62,7 +64,7 @@ set eco_hold_margin 0.06
 repair_design
 foreach mode {func shift} {
   read_sdc constraints/$mode.sdc
-  if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold -hold_margin $eco_hold_margin }
+  if {[sta::worst_slack_cmd min] < 0 || $offset_buffers} { repair_timing -hold -hold_margin $eco_hold_margin }
 }
 read_sdc constraints/func.sdc
 report_worst_slack -max -digits 3
