@@ -67,3 +67,12 @@ Runs
      - 0 (global route)
      - see route-04.rst
      - 700,685
+   * - route-05
+     - 995578b
+     - GDS and whole sign-off run, SIGNOFF PASS
+     - +0.137
+     - 0
+     - +0.017 (func and shift, fast)
+     - 0 (global route)
+     - 0 (sign-off deck), 0 router violations
+     - 701,008

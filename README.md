@@ -2,22 +2,22 @@
 
 Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope ASIC. Photon records from the TDC are binned into pixels through a lifetime-filter table, every pixel is sent to the host and kept in a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums, which are streamed out after a window of 1 to 64 frames. It is one flat block, `rics`, in IHP SG13G2, with three asynchronous clocks (`clk_core` 120 MHz, `clk_tdc` 80 MHz, `pclk` 50 MHz) and nine SRAM macros.
 
-![Routed layout, route-04](runs/route-04-small.png)
+![Routed layout, route-05](runs/route-05-small.png)
 
-The picture shows the routed design of run route-04: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
+The picture shows the routed design of run route-05: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
 
 ## Targets and results
 
-Figures are from run route-04 (commit fc7af54, record in runs/route-04.rst): the own scripts' figures from `make all-flow`, and the sign-off figures from `signoff run signoff/rics.toml` on the same database. The design is not signed off: see Status.
+Figures are from run route-05 (commit 995578b, records in runs/route-05.rst and runs/route-04.rst, whose database differs only by the ECO): the own scripts' figures from `make all-flow`, and the sign-off figures from `signoff run signoff/rics.toml` on the same database.
 
-| target | limit | measured (route-04) |
+| target | limit | measured (route-05) |
 |---|---|---|
 | setup, slow corner, func | WNS >= 0 | clk_core +0.137 ns, clk_tdc +0.398 ns, pclk +4.998 ns |
-| hold, slow and fast corners, func and shift | WNS >= 0 | +0.020 ns worst (fast corner, both modes), +0.108 ns at the slow corner |
+| hold, slow and fast corners, func and shift | WNS >= 0 | +0.017 ns worst (fast corner, both modes), +0.108 ns at the slow corner |
 | clk_core insertion delay | <= 2.7 ns | 2.063 ns slow, 0.995 ns fast |
 | clk_core skew outside scheduled groups | <= 0.6 ns | 0.457 ns slow, 0.274 ns fast |
-| macro clock offsets | within 150 ps of the 0.25 ns target, within 1.0 ns of the common arrival | 7 of 8 met at both corners; ring bank R3 0.409 ns at the slow corner, 9 ps over |
-| hold buffers | < 8% of standard-cell area | 3.38% (delay cells on macro inputs included) |
+| macro clock offsets | within 150 ps of the 0.25 ns target, within 1.0 ns of the common arrival | all 8 met: 0.251 to 0.371 ns slow, 0.119 to 0.227 ns fast |
+| hold buffers | < 8% of standard-cell area | 3.42% (delay cells on macro inputs included) |
 | port delays | photon 5.0 ns, result 3.3 ns, APB 10 ns | in the SDC of both modes; sign-off sdc and constrained checks pass |
 | starting utilization | 52% | 52.0% at floorplan; 56.8% routed (cells and macros over the core) |
 | outline | rectangle near 4.5:1 | core 3,849.6 x 858.06 um (4.49:1), die 3,870.16 x 882.0 um |
@@ -25,7 +25,7 @@ Figures are from run route-04 (commit fc7af54, record in runs/route-04.rst): the
 | line cycles | <= 33,792 | 33,446, bench workload run |
 | coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.3% of branches |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) |
-| cells | about 30,000, ceiling 60,000 | 31,715 logic cells (sign-off count), 4,901 flip-flops, 44,138 placed cells with buffers, ties and hold cells |
+| cells | about 30,000, ceiling 60,000 | 31,715 logic cells (sign-off count), 4,901 flip-flops, 44,158 placed cells with buffers, ties and hold cells |
 
 ## Running
 
@@ -67,19 +67,18 @@ The block is flat, so timing across levels needs no script of its own: sign-off 
 
 ## Status
 
-The RTL is frozen at `LANES` = 4 from commit fc7af54 on. Further RTL changes come as ECOs on the frozen design. The outline at freeze, from the whole sign-off run on route-04:
+The RTL is frozen at `LANES` = 4 from commit fc7af54 on. Further RTL changes come as ECOs on the frozen design. The outline at freeze, from the whole sign-off run on route-05:
 
 | outline | width (um) | height (um) | area (um2) |
 |---|---|---|---|
 | core | 3,849.6 | 858.06 | 3,303,188 |
 | die | 3,870.16 | 882.0 | 3,413,481 |
 
-The whole `signoff run signoff/rics.toml` on route-04 (both modes, both corners) gave SIGNOFF PASS: 29 checks passed, among them setup and hold in both modes at all three corners, electrical limits, parasitics, crossings, equivalence and the RTL match, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). Frozen, rebuilt, levels, faults and record had nothing to judge. Its figures are in runs/signoff.csv and its report in runs/route-04.rst. The scan shift and reset simulations and the hold-buffer share pass too. The design is still not signed off as a whole, because the project's own skew table misses one offset (below).
+The whole `signoff run signoff/rics.toml` on route-05 (both modes, slow, typical and fast corners) gave SIGNOFF PASS: 29 checks passed, among them setup and hold in both modes at all three corners, electrical limits, parasitics, crossings, equivalence and the RTL match, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). Frozen, rebuilt, levels, faults and record had nothing to judge. Its figures are in runs/signoff.csv and its report in runs/route-05.rst. The project's own scripts pass on the same database: the skew table, the hold-buffer share, the scan shift simulation and the reset simulation. The pending list is empty. The same sign-off also passed on route-04, whose own skew table missed one offset by 9 ps.
 
 Open:
 
-- The project's own skew table misses one macro offset: ring bank R3 is 0.409 ns ahead at the slow corner, 9 ps beyond the 150 ps tolerance (signoff/pending, runs/route-04.rst). The routed ECO measures offsets before it routes the clock trunk again, and that routing moves the ring banks' offsets by up to 0.04 ns.
-- The ECO routes the clock trunk again in every run that changes a cell, because the router leaves trunk nets open when it reads them back with their non-default rule.
+- The ECO routes the clock trunk again in every run that changes a cell, because the router leaves trunk nets open when it reads them back with their non-default rule. That routing moves the macro offsets by up to 0.04 ns, which the ECO's offset limit allows for.
 - The Metal5 core straps of the plan are left out of the grid (specification, Floorplan), so the rows are fed from TopMetal1 only. The static drop is far inside the limit all the same.
 - About 5,500 tie cells, most of them on the reset pins of flip-flops without reset (runs/place-02.rst).
 - Three mutants survive in the sign-off draw. Two have no port-visible effect that the specification fixes. The third (the overflow event sender's pending flag) is caught by the bench run `overflow`, which stays outside the sign-off list because of its length (verification plan).
