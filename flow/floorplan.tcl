@@ -26,7 +26,8 @@ foreach inst [$block getInsts] {
 foreach lib [[ord::get_db] getLibs] {
   if {[$lib findSite $site] ne "NULL"} { set row_height [microns [[$lib findSite $site] getHeight]] }
 }
-set macro_height 191.34
+set macros [find_macros]
+set macro_height [tcl::mathfunc::max {*}[lmap inst [dict values $macros] { microns [[$inst getMaster] getHeight] }]]
 set least_height [expr {2 * ($macro_height + $halo_pin_edge) + 100}]
 set core_height [expr {max(($cell_area + $macro_area) / $utilization / $core_width, $least_height)}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
@@ -50,14 +51,12 @@ set core [$block getCoreArea]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
-set macros [find_macros]
-foreach {row start y orient} [list \
-    $north_row $pin_window_north [expr {$core_top - $macro_height}] $north_orient \
-    $south_row $pin_window_south $core_bottom $south_orient] {
+foreach {row start edge orient} [list $north_row $pin_window_north top $north_orient $south_row $pin_window_south bottom $south_orient] {
   set x [expr {$core_left + $start}]
   foreach role $row {
     set inst [dict get $macros $role]
     set x [expr {ceil($x / 0.48) * 0.48}]
+    set y [expr {$edge eq "top" ? $core_top - [microns [[$inst getMaster] getHeight]] : $core_bottom}]
     $inst setOrient $orient
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus FIRM

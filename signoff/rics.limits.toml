@@ -63,3 +63,8 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_line_cycles"
 max = 33792
+
+# outline at RTL freeze: 52% starting utilization in a core near 4.5:1 (die 3,870.16 x 882.0 um)
+[[goal]]
+figure = "die_area_um2"
+max = 3414000
