@@ -27,29 +27,37 @@ set_max_fanout 8 [current_design]
 
 source /opt/signoff/sdc.tcl
 
-# scan ports
-set shift [at_mean_arrival clk_core]
-set_input_delay {*}$shift -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$shift -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$shift -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$shift -min 0.0 [get_ports {scan_out[*]}]
+set core [at_mean_arrival clk_core]
+set tdc [at_mean_arrival clk_tdc]
+set bus [at_mean_arrival pclk]
+
+# scan ports, each chain against its own clock: chains 0 to 5 on clk_core, 6 on clk_tdc, 7 on pclk
+set_input_delay {*}$core -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set_output_delay {*}$core -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$tdc -max 10.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$tdc -min 0.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$tdc -max 10.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$tdc -min 0.0 [get_ports {scan_out[6]}]
+set_input_delay {*}$bus -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$bus -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$bus -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$bus -min 0.0 [get_ports {scan_out[7]}]
 
 # photon port
-set tdc [at_mean_arrival clk_tdc]
 set_input_delay {*}$tdc -max 5.0 [get_ports {ph_data[*] ph_valid}]
 set_input_delay {*}$tdc -min 0.0 [get_ports {ph_data[*] ph_valid}]
 set_output_delay {*}$tdc -max 5.0 [get_ports ph_ready]
 set_output_delay {*}$tdc -min 0.0 [get_ports ph_ready]
 
 # result stream
-set core [at_mean_arrival clk_core]
 set_input_delay {*}$core -max 3.3 [get_ports res_ready]
 set_input_delay {*}$core -min 0.0 [get_ports res_ready]
 set_output_delay {*}$core -max 3.3 [get_ports {res_data[*] res_tag[*] res_valid}]
 set_output_delay {*}$core -min 0.0 [get_ports {res_data[*] res_tag[*] res_valid}]
 
 # apb
-set bus [at_mean_arrival pclk]
 set_input_delay {*}$bus -max 10.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_input_delay {*}$bus -min 0.0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set_output_delay {*}$bus -max 10.0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]

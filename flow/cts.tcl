@@ -363,10 +363,10 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup -repair_tns 100
 # setup repair can merge buffers back into nets above the fanout limit
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -7,11 +7,19 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow_1p08V_125
 set placed [expr {$stage eq "4_place"}]
 load_stage $stage $corner
 set ::clock_tree_built [expr {!$placed}]
-read_sdc constraints/$mode.sdc
 set_parasitics
+
+# port budgets pick their reference registers on the wires as routed, so the constraints follow extraction,
+# and the parasitics are read again for the loads that the constraints set
 if {$stage eq "final"} {
-  extract_corner $corner
+  file mkdir $build/reports
+  set spef $build/reports/${stage}_${mode}_$corner.spef
+  extract_corner $corner $spef
+  read_sdc constraints/$mode.sdc
+  read_spef $spef
+  file delete $spef
 } else {
+  read_sdc constraints/$mode.sdc
   estimate_parasitics -placement
 }
 

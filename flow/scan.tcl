@@ -195,7 +195,7 @@ close $report
 
 # chain nets and the scan enable get buffered like any other
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin
 detailed_placement
 check_placement -verbose
 

@@ -99,6 +99,11 @@ set macro_offset_slow 0.33
 # placement
 set place_density 0.60
 set tie_separation 5
+set tie_fanout 8
+set tie_reach 30
+# repair_design fixes slew above half the kit's 2.5 ns limit, since a minimum gate on a long wire can sit just
+# under the limit and still cost several ns of a clk_core path
+set repair_slew_margin 50
 set macro_register_distance 22
 
 # scan chains by clock, each running east along the lower half of its band and back along the upper half
@@ -109,6 +114,12 @@ set port_buffer sg13g2_buf_2
 
 # clk_core sink groups and their scheduled offsets, in ns ahead of the common arrival
 set skew_schedule {macros 0.25 macro_inputs 0 core 0}
+# clk_core loops, by register name; each keeps the common arrival
+set loop_groups {
+  accumulator_loop  {^u_engine\.u_accumulator\.(read_register[0-2]|resolved_squares|resolved_cross|pin_data[0-2]|pin_address)\[}
+  lane_accumulators {^u_engine\.u_correlator\.lane\[[0-9]+\]\.u_lane\.u_(aa|bb|ab)\.(sum|carry)\[}
+  ring_writer_queue {^u_engine\.u_ring_writer\.queue_slot\[}
+}
 
 # clock tree: a buffered trunk along the channel, split in halves down to the taps
 set trunk_buffer sg13g2_buf_16
