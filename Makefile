@@ -13,7 +13,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/lib.tcl
 # a stage runs again only when the content of one of its inputs changes
 stamp = @mkdir -p $(FLOW)/stamps $(FLOW)/logs; md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place reports check-floorplan clean-flow scan cts route eco final gds final-reports skew-table hold-share scan-sim reset-sim all-flow views signoff FORCE
+.PHONY: synth floorplan pdn place reports check-floorplan clean-flow scan cts route eco final gds final-reports loop-slack skew-table hold-share scan-sim reset-sim all-flow views signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY: $(FLOW)/stamps/report_func.md5 $(FLOW)/stamps/report_shift.md5
 
@@ -98,8 +98,13 @@ $(FLOW)/reports/final_%.txt: $(FLOW)/final.odb flow/report_timing.tcl
 	  $(OPENROAD) flow/report_timing.tcl > $(FLOW)/logs/report_final_$*.log 2>&1
 
 # checks on the routed block
-skew-table: $(FLOW)/final.odb
-	python3 tests/skew_table.py --build $(FLOW)
+# worst slack into, out of and inside each clk_core loop, per corner
+LOOP_SLACK := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(FLOW)/reports/loop_slack_$(corner).tsv)
+loop-slack: $(LOOP_SLACK)
+$(FLOW)/reports/loop_slack_%.tsv: $(FLOW)/final.odb flow/loop_slack.tcl
+	STAGE=final MODE=func CORNER=$* $(OPENROAD) flow/loop_slack.tcl > $(FLOW)/logs/loop_slack_$*.log 2>&1
+skew-table: $(FLOW)/final.odb $(LOOP_SLACK)
+	python3 tests/skew_table.py --build $(FLOW) --loop-slack --rst doc/skew_table.rst
 hold-share: $(FLOW)/final.odb
 	DATABASE=$(FLOW)/final.odb $(OPENROAD) tests/hold_share.tcl
 scan-sim: $(FLOW)/final.odb
@@ -109,21 +114,45 @@ reset-sim: $(FLOW)/final.odb
 
 # every result from the committed files
 all-flow: $(FLOW)/final.gds reports final-reports
-	$(MAKE) skew-table hold-share scan-sim reset-sim
+	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan
 
-# hand-off views: abstract, netlist, constraints and GDS, then timing and parasitics one corner a session
+# hand-off views: abstract, netlist and GDS, then parasitics and timing model one corner a session,
+# then the constraints of each mode with every mean-arrival reference resolved at both corners
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+VIEW_MODES := func shift
+.PHONY: check-views pin-order
 views: $(FLOW)/final.gds
 	$(OPENROAD) flow/abstract.tcl > $(FLOW)/logs/abstract.log 2>&1
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
+	for mode in $(VIEW_MODES); do \
+	  MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(FLOW)/logs/handoff_sdc_$$mode.log 2>&1 || exit 1; \
+	done
+
+# the views alone in a plain timer against the flow's reports on the same database, and the abstract against the floorplan
+check-views:
+	status=0; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEWS=$(FLOW)/views REPORTS=$(FLOW)/reports MODE=$$mode CORNER=$$corner sta -no_init -exit tests/check_views.tcl || status=1; \
+	done; done; \
+	LEF=$(FLOW)/views/rics.lef $(OPENROAD) tests/check_abstract.tcl || status=1; \
+	exit $$status
+
+# pin tables for the owners of the neighbouring blocks, from the final database and checked against the abstract
+pin-order:
+	$(OPENROAD) tests/pin_order.tcl
 
 # the whole sign-off on the rebuilt design, after the project's own checks
 SIGNOFF_JOBS ?= 8
+# the command runs even when an own check failed, and make then fails after it
 signoff:
-	-$(MAKE) -k all-flow views
-	signoff run signoff/rics.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/rics
+	status=0; \
+	$(MAKE) -k all-flow views || status=1; \
+	$(MAKE) -k check-views pin-order || status=1; \
+	signoff run signoff/rics.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/rics || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off failed"; fi; \
+	exit $$status
 
 check-floorplan: $(FLOW)/4_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl

@@ -199,6 +199,80 @@ The critical path is the macro read. Clock to ``A_DOUT`` of a 512-word macro is 
 
 The macros' hold times at the slow corner are large (about 0.95 ns on ``A_DIN``, 0.85 ns on ``A_ADDR``). Every ``A_DIN`` and ``A_ADDR`` pin of the clk_core macros gets one delay cell, sized for the 0.25 ns offset, and every input of the weight table, which has no offset, gets one larger delay cell. These cells count in the hold-buffer budget (8% of standard-cell area).
 
+Three clk_core register loops are timed as groups, by the worst path into each group, out of it and inside it. An offset on a group moves its paths in and out by the same amount in opposite directions and leaves the paths inside it unchanged.
+
+* The accumulator loop holds the read registers on ``A_DOUT`` of A0 to A2, the resolved hand-off registers, and the write-data and address registers on ``A_DIN`` and ``A_ADDR`` (393 registers). The macros themselves are the macro group.
+* The lane accumulators are the ``sum`` and ``carry`` registers of every multiply-accumulate, which load their own reduction each cycle and feed the hand-off registers (732 registers).
+* The slot queue is the ring writer's ``queue_slot`` registers (10 registers).
+
+.. list-table:: Loop slack in ``func`` mode, run route-06 (ns)
+   :header-rows: 1
+
+   * - loop
+     - paths
+     - setup slow
+     - setup fast
+     - hold slow
+     - hold fast
+   * - accumulator
+     - into
+     - +1.014
+     - +5.476
+     - +0.546
+     - +0.155
+   * - accumulator
+     - out of
+     - +3.649
+     - +4.368
+     - +0.163
+     - +0.088
+   * - accumulator
+     - inside
+     - +1.437
+     - +5.476
+     - +0.626
+     - +0.219
+   * - lane accumulators
+     - into
+     - +1.601
+     - +5.569
+     - +0.610
+     - +0.214
+   * - lane accumulators
+     - out of
+     - +6.899
+     - +7.555
+     - +0.376
+     - +0.138
+   * - lane accumulators
+     - inside
+     - +3.911
+     - +6.528
+     - +0.647
+     - +0.233
+   * - slot queue
+     - into
+     - +2.697
+     - +6.127
+     - +0.647
+     - +0.233
+   * - slot queue
+     - out of
+     - +4.184
+     - +6.579
+     - +1.021
+     - +0.379
+   * - slot queue
+     - inside
+     - +7.015
+     - +7.662
+     - +0.667
+     - +0.243
+
+Scan data pins are left out in ``func`` mode. ``make loop-slack`` writes these figures, and the skew table repeats them.
+
+Every loop keeps the common arrival. The accumulator loop's read side is served by the macro offset, and its hold is small at the fast corner on both sides (+0.155 ns into the group, +0.088 ns out of it at ``A_ADDR``), so an offset either way spends one of them. The lane accumulators have at least 1.6 ns of setup on every side, and their one-cycle loop gains nothing from an offset. The slot queue ended the block's worst setup path in run route-05 (+0.137 ns from ``u_accumulator.mode[0]``), where two minimum-size gates drove long wires at 1.7 and 2.4 ns of slew, just inside the kit's 2.5 ns limit. Placement and the tree stage now repair slew above half the limit, which gives the path +2.697 ns, so an offset has nothing to gain there.
+
 The clk_core insertion delay budget is 2.7 ns at the slow corner: about 0.2 ns for the root, 1.2 ns for a buffered trunk on double-width Metal5 along the central channel to the farthest tap, 0.5 ns for a clock gate and 0.6 ns for two buffer levels. One clock gate serves at most 64 flip-flops, so that no gate needs more than two buffer levels (DR15).
 
 Floorplan

@@ -14,7 +14,7 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# every clock sink with its group and the midpoint of its early and late arrival, in ns
+# every clock sink with its group, the midpoint of its early and late arrival in ns, and its loop group
 set groups {clk_tdc tdc pclk apb}
 set macros [find_macros]
 set early_macros [lmap role $early_roles { [dict get $macros $role] getName }]
@@ -33,7 +33,11 @@ foreach clock {clk_core clk_tdc pclk} {
     } else {
       set group [sink_group $inst]
     }
-    puts $output [format "%s\t%s\t%s\t%.4f" $clock $group [get_full_name $pin] [expr {($early + $late) / 2}]]
+    set loop -
+    dict for {name pattern} $loop_groups {
+      if {[regexp $pattern [get_full_name [$pin instance]]]} { set loop $name }
+    }
+    puts $output [format "%s\t%s\t%s\t%.4f\t%s" $clock $group [get_full_name $pin] [expr {($early + $late) / 2}] $loop]
   }
 }
 close $output
