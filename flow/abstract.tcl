@@ -6,5 +6,4 @@ set views $build/views
 file mkdir $views
 write_abstract_lef -bloat_occupied_layers $views/rics.lef
 write_verilog $views/rics.v
-foreach mode {func shift} { file copy -force constraints/$mode.sdc $views/rics_$mode.sdc }
 file copy -force $build/final.gds $views/rics.gds
