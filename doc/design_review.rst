@@ -46,12 +46,12 @@ The plan was reviewed against the statement of work before any design work. Each
      - The north macro row was 3,854.7 um long in a 3,850 um core.
      - serious
      - A 250 um north pin window, a 3,705 um row, and the core width set from it.
-     - run route-05 (outline and macro rows as placed) and ``make check-floorplan``, which CI runs on every placement
+     - run route-06 (outline and macro rows as placed) and ``make check-floorplan``, which CI runs on every placement
    * - DR8
      - A 0.8 ns macro offset made of cell delay is about 0.42 ns at the fast corner, outside the tolerance, and a 0.6 ns offset fails slow-corner hold at ``A_DIN``.
      - serious
      - Offset target lowered (0.25 ns after SR2), a delay cell on every ``A_DIN`` and ``A_ADDR`` of the clk_core macros and on every weight-table input, counted in the hold budget.
-     - run route-05: delay cells on every macro input, hold met in both modes at every corner (slow-corner hold at the macro inputs +0.108 ns); ``make skew-table``: offsets 0.251 to 0.371 ns slow, 0.119 to 0.227 ns fast, all met
+     - run route-06: delay cells on every macro input, hold met in both modes at every corner (slow-corner hold at the macro inputs +0.101 ns); ``make skew-table``: offsets 0.244 to 0.391 ns slow, 0.141 to 0.215 ns fast, all met
    * - DR9
      - Saturating at every photon made the pixel depend on photon order.
      - minor
@@ -86,7 +86,7 @@ The plan was reviewed against the statement of work before any design work. Each
      - One clock gate ahead of 1,536 lane flip-flops needed four buffer levels and nearly the whole insertion budget.
      - minor
      - One gate for at most 64 flip-flops, a buffered trunk, and an insertion budget written as root, trunk, gate and levels.
-     - run route-05, ``make skew-table``: insertion 2.063 ns slow against 2.7 ns
+     - run route-06, ``make skew-table``: insertion 2.022 ns slow against 2.7 ns
    * - SR1
      - 257 photons of weight +2047 wrap a 20-bit signed sum and give -2048 at pixel close.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed against the statement of work before any design work. Each
      - A 0.45 ns macro offset made of cell delay spreads by about 150 ps each way between the corners, which leaves nothing for the spread among the macros.
      - serious
      - Target 0.25 ns, with the tree aimed at 0.30 ns at the slow corner (about 0.17 ns fast), which leaves about 70 ps for the spread at the fast corner.
-     - run route-05, ``make skew-table``: offsets 0.251 to 0.371 ns slow and 0.119 to 0.227 ns fast, all met
+     - run route-06, ``make skew-table``: offsets 0.244 to 0.391 ns slow and 0.141 to 0.215 ns fast, all met
    * - SR3
      - An asynchronous ``rst_tdc_n`` in mid-traffic could change the weight macro's pins inside its setup window and disturb stored words, which are never reloaded.
      - serious

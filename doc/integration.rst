@@ -3,7 +3,7 @@ Integration notes
 
 ``rics`` is Hornstone-RICS, a lifetime-filtered raster image correlation engine, as one flat hard block in IHP SG13G2. It takes photon records from the TDC array on its south edge and sends pixels and correlation sums to the host link on its north edge. It is configured over APB, runs on three mutually asynchronous clocks, and contains nine SRAM macros of the kit. This chapter gives what the chip needs to place, supply, clock, reset, time and test the block. The behaviour at the ports is specified in the interface chapter.
 
-Measured figures are from run |run| (commit |commit|). They will be replaced by the figures of the release run, and are collected at the end of this chapter's source.
+Measured figures are from run |run| (commit |commit|), the release run.
 
 Outline and pins
 ----------------
@@ -297,7 +297,7 @@ A budget counts from the mean clock arrival at the block's registers of the inte
 
 The scan outputs keep a budget in functional mode because they still show the last flip-flop of their chains. The APB budget allows for a controller across the die. The sign-off timing of run |run| passed with these budgets in both modes at the slow, typical and fast corners.
 
-In ``shift`` mode the functional ports keep the budgets above. The scan ports get 10 ns of the 40 ns period, and each chain's ports are timed against its own chain's clock. Run |run| was signed off with every scan port in ``shift`` mode timed against ``clk_core``.
+In ``shift`` mode the functional ports keep the budgets above. The scan ports get 10 ns of the 40 ns period, and each chain's ports are timed against its own chain's clock.
 
 .. list-table:: Shift mode, scan ports
    :header-rows: 1
@@ -455,10 +455,10 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 * A table access while a record is in the binner pipeline, which cannot be timed from the ports, a status event and its write-1-to-clear in the same ``pclk`` cycle, two ``CONTROL`` writes during one transfer, and any ``LANES`` other than the built value (Verification, Not covered).
 * Capture with ``scan_mode`` at 1 and ``scan_en`` at 0, which is not a mode of the constraints. Only ``func`` and ``shift`` are timed.
 
-.. figures of the run, refreshed from the release run
+.. figures of the release run
 
-.. |run| replace:: route-05
-.. |commit| replace:: 995578b
+.. |run| replace:: route-06
+.. |commit| replace:: 2a8eb0a
 
 .. outline, macros and pins
 
@@ -499,39 +499,39 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 
 .. clock arrivals
 
-.. |cap clk_core| replace:: 38.2 fF
-.. |cap clk_tdc| replace:: 88.7 fF
-.. |cap pclk| replace:: 79.8 fF
-.. |core mean slow| replace:: 1.859
-.. |core min slow| replace:: 1.607
-.. |core max slow| replace:: 2.063
-.. |core mean fast| replace:: 0.851
-.. |core min fast| replace:: 0.721
-.. |core max fast| replace:: 0.995
-.. |macros mean slow| replace:: 1.552
-.. |macros min slow| replace:: 1.488
-.. |macros max slow| replace:: 1.608
-.. |macros mean fast| replace:: 0.688
-.. |macros min fast| replace:: 0.624
-.. |macros max fast| replace:: 0.733
+.. |cap clk_core| replace:: 38.3 fF
+.. |cap clk_tdc| replace:: 90.1 fF
+.. |cap pclk| replace:: 75.7 fF
+.. |core mean slow| replace:: 1.810
+.. |core min slow| replace:: 1.560
+.. |core max slow| replace:: 2.022
+.. |core mean fast| replace:: 0.816
+.. |core min fast| replace:: 0.709
+.. |core max fast| replace:: 0.916
+.. |macros mean slow| replace:: 1.483
+.. |macros min slow| replace:: 1.419
+.. |macros max slow| replace:: 1.566
+.. |macros mean fast| replace:: 0.651
+.. |macros min fast| replace:: 0.601
+.. |macros max fast| replace:: 0.674
 .. |tdc mean slow| replace:: 0.956
-.. |tdc min slow| replace:: 0.851
-.. |tdc max slow| replace:: 1.007
+.. |tdc min slow| replace:: 0.847
+.. |tdc max slow| replace:: 1.004
 .. |tdc mean fast| replace:: 0.425
-.. |tdc min fast| replace:: 0.378
-.. |tdc max fast| replace:: 0.444
-.. |apb mean slow| replace:: 1.030
-.. |apb min slow| replace:: 1.011
-.. |apb max slow| replace:: 1.053
-.. |apb mean fast| replace:: 0.444
-.. |apb min fast| replace:: 0.433
-.. |apb max fast| replace:: 0.455
-.. |offsets slow| replace:: 0.251 to 0.371 ns
-.. |offsets fast| replace:: 0.119 to 0.227 ns
+.. |tdc min fast| replace:: 0.377
+.. |tdc max fast| replace:: 0.443
+.. |apb mean slow| replace:: 1.021
+.. |apb min slow| replace:: 1.003
+.. |apb max slow| replace:: 1.044
+.. |apb mean fast| replace:: 0.441
+.. |apb min fast| replace:: 0.431
+.. |apb max fast| replace:: 0.452
+.. |offsets slow| replace:: 0.244 to 0.391 ns
+.. |offsets fast| replace:: 0.141 to 0.215 ns
 
 .. timing
 
-.. |shift hold| replace:: +0.017 ns
+.. |shift hold| replace:: +0.063 ns
 
 .. scan chains
 

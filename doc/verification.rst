@@ -209,6 +209,29 @@ In the reset simulation every flip-flop and SRAM word starts unknown. The flip-f
 
 The reset simulation finds outputs that are unknown, not resets that are missing. A flip-flop without its reset is often brought to a known value by its own logic within a clock while the other resets are held, so removing the reset of ``apb_pready`` passed. It applies each reset alone to an idle block, at one clock phase, with no access in the first cycle after the reset. Those cases are tested by the bench runs ``resets`` and ``resets_min`` on the RTL.
 
+Hand-off view checks
+--------------------
+
+Three scripts check the hand-off views that ``make views`` writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what passes
+     - seen to fail
+   * - ``make check-views`` (``tests/check_views.tcl``)
+     - in a plain OpenSTA session per mode and corner, the netlist, the kit's Liberty, the SPEF and the hand-off constraints give every clock's worst setup and hold slack within 5 ps of the flow's own reports, with no read warning, no loaded net without parasitics, and each corner's Liberty model loading with the netlist's ports
+     - a SPEF with one net removed, a clk_tdc reference pin moved 54 ps later, a Liberty model with a pin renamed or cut short, a missing netlist
+   * - ``tests/check_abstract.tcl`` (run by ``make check-views``)
+     - the LEF abstract has its supply pins on TopMetal1 only, ``res_*`` on the north edge, ``ph_*`` on the south edge and the rest on the west edge on the layers of the floorplan, obstructions on Metal1 to Metal5 and TopMetal1, and nothing on TopMetal2
+     - a copy with ``res_valid`` on Metal4 and a TopMetal2 obstruction
+   * - ``make pin-order`` (``tests/pin_order.tcl``)
+     - writes the pin orders from the final database, after every pin's layer and rectangle match the abstract
+     - the same edited abstract (``res_valid`` on Metal2 in the database, Metal4 in the abstract)
+
+A reference pin that moves a worst slack by less than 5 ps passes the view check (a pin 3 ps from the mean was not found).
+
 Not covered
 -----------
 

@@ -76,3 +76,21 @@ Runs
      - 0 (global route)
      - 0 (sign-off deck), 0 router violations
      - 701,008
+   * - route-06a
+     - bee420b without the slew repair margin, the held trunk and the report order (not kept)
+     - GDS
+     - +0.914 (constraints read before extraction)
+     - 0
+     - +0.057 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations, deck not run
+     - not measured
+   * - route-06
+     - 2a8eb0a
+     - GDS and whole sign-off run
+     - +0.916
+     - 0
+     - +0.063 (func and shift, fast)
+     - 0 (global route)
+     - see route-06.rst
+     - 671,130

@@ -2,30 +2,46 @@
 
 Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope ASIC. Photon records from the TDC are binned into pixels through a lifetime-filter table, every pixel is sent to the host and kept in a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums, which are streamed out after a window of 1 to 64 frames. It is one flat block, `rics`, in IHP SG13G2, with three asynchronous clocks (`clk_core` 120 MHz, `clk_tdc` 80 MHz, `pclk` 50 MHz) and nine SRAM macros.
 
-![Routed layout, route-05](runs/route-05-small.png)
+![Routed layout, route-06](runs/route-06-small.png)
 
-The picture shows the routed design of run route-05: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
+The picture shows the routed block of run route-06: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
 
 ## Targets and results
 
-Figures are from run route-05 (commit 995578b, records in runs/route-05.rst and runs/route-04.rst, whose database differs only by the ECO): the own scripts' figures from `make all-flow`, and the sign-off figures from `signoff run signoff/rics.toml` on the same database.
+Figures are from run route-06 (scripts of commit 2a8eb0a, record in runs/route-06.rst): the own scripts' figures from `make all-flow`, and the sign-off figures from `signoff run signoff/rics.toml` on the same database.
 
-| target | limit | measured (route-05) |
+| target | limit | measured (route-06) |
 |---|---|---|
-| setup, slow corner, func | WNS >= 0 | clk_core +0.137 ns, clk_tdc +0.398 ns, pclk +4.998 ns |
-| hold, slow and fast corners, func and shift | WNS >= 0 | +0.017 ns worst (fast corner, both modes), +0.108 ns at the slow corner |
-| clk_core insertion delay | <= 2.7 ns | 2.063 ns slow, 0.995 ns fast |
-| clk_core skew outside scheduled groups | <= 0.6 ns | 0.457 ns slow, 0.274 ns fast |
-| macro clock offsets | within 150 ps of the 0.25 ns target, within 1.0 ns of the common arrival | all 8 met: 0.251 to 0.371 ns slow, 0.119 to 0.227 ns fast |
-| hold buffers | < 8% of standard-cell area | 3.42% (delay cells on macro inputs included) |
+| setup, slow corner | WNS >= 0 | func: clk_core +0.916 ns, clk_tdc +0.407 ns, pclk +5.193 ns; shift: +24.593 ns |
+| hold, slow and fast corners, func and shift | WNS >= 0 | fast: +0.063 ns (func and shift); slow: +0.101 ns func, +0.100 ns shift |
+| clk_core insertion delay | <= 2.7 ns | 2.022 ns slow, 0.916 ns fast |
+| clk_core skew outside scheduled groups | <= 0.6 ns | 0.462 ns slow, 0.207 ns fast |
+| macro clock offsets | within 150 ps of the 0.25 ns target, within 1.0 ns of the common arrival | all 8 met: 0.244 to 0.391 ns slow, 0.141 to 0.215 ns fast |
+| clk_core loops | scheduled skew or a stated reason | three loops measured on each side at both corners, all on the common arrival (doc/skew_table.rst) |
+| hold buffers | < 8% of standard-cell area | 3.51% (delay cells on macro inputs included) |
 | port delays | photon 5.0 ns, result 3.3 ns, APB 10 ns | in the SDC of both modes; sign-off sdc and constrained checks pass |
-| starting utilization | 52% | 52.0% at floorplan; 56.8% routed (cells and macros over the core) |
-| outline | rectangle near 4.5:1 | core 3,849.6 x 858.06 um (4.49:1), die 3,870.16 x 882.0 um |
-| static IR drop | <= 3% per rail | 0.076% worst (0.92 mV on VDD, 0.87 mV on VSS), each rail fed over its 51 TopMetal1 pin shapes, at 49.0 mW on the workload |
+| starting utilization | 52% | 52.0% at floorplan; 55.9% routed (cells and macros over the core) |
+| outline | rectangle near 4.5:1; die area at most 3,414,000 um2 | core 3,849.6 x 858.06 um (4.49:1), die 3,870.16 x 882.0 um, 3,413,481 um2 |
+| static IR drop | <= 3% per rail | 0.076% worst (0.92 mV on VDD, 0.88 mV on VSS), each rail fed over its 51 TopMetal1 pin shapes, at 49.0 mW on the workload |
 | line cycles | <= 33,792 | 33,446, bench workload run |
 | coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.3% of branches |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) |
-| cells | about 30,000, ceiling 60,000 | 31,715 logic cells (sign-off count), 4,901 flip-flops, 44,158 placed cells with buffers, ties and hold cells |
+| cells | about 30,000, ceiling 60,000 | 31,715 logic cells (sign-off count), 4,901 flip-flops, 40,017 placed cells with buffers, ties and hold cells |
+
+## Hand-off views
+
+`make views` writes the views of the routed block into `build/flow/views/`, and `make check-views pin-order` checks them and writes the pin orders.
+
+| file | contents |
+|---|---|
+| `rics.lef` | abstract: outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1 |
+| `rics.v` | netlist of the routed block |
+| `rics.gds` | layout, with the kit's cell and SRAM layouts |
+| `rics_func.sdc`, `rics_shift.sdc` | constraints of each mode, generated from `constraints/` with every port budget's reference register written out, readable in a plain OpenSTA session |
+| `rics_CORNER.lib` | timing model of `func` mode, one corner a session (slow_1p08V_125C, fast_1p32V_m40C) |
+| `rics_CORNER.spef` | parasitics extracted from the routed layout |
+
+doc/integration.rst gives the outline, supply, clocks, resets, port budgets, scan and SRAMs for the chip, doc/pins.rst the pin orders (generated), and doc/skew_table.rst the skew table (generated).
 
 ## Running
 
@@ -42,10 +58,10 @@ which needs the installed tools of the machine: `signoff` (the project's sign-of
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-table-pins` | traces every weight-table pin to a flip-flop without reset |
 | `make scan`, `cts`, `route`, `eco`, `final`, `gds` | scan stitching, clock tree and repair, routing, the hold and offset ECO on the routed database, final database and GDS |
-| `make final-reports`, `skew-table`, `hold-share`, `scan-sim`, `reset-sim` | timing of the routed block per mode and corner, the skew table, the hold-buffer share, the scan shift simulation and the four-state reset simulation |
+| `make final-reports`, `loop-slack`, `skew-table`, `hold-share`, `scan-sim`, `reset-sim` | timing of the routed block per mode and corner, slack around the clk_core loops, the skew table (also written to doc/skew_table.rst), the hold-buffer share, the scan shift simulation and the four-state reset simulation |
 | `make all-flow` | every flow result, from synthesis to GDS and the checks above |
-| `make views` | hand-off views in `build/flow/views/`: LEF abstract, netlist, GDS, SDC of both modes, and Liberty and SPEF of each timing corner |
-| `make signoff` | `make all-flow views`, then the whole `signoff run signoff/rics.toml` (hours) |
+| `make views`, `check-views`, `pin-order` | hand-off views, their check against the flow's reports and the abstract's check, and the pin orders in doc/pins.rst |
+| `make signoff` | `make all-flow views check-views pin-order`, then the whole `signoff run signoff/rics.toml`; fails if any of them fails (about 80 minutes at 8 threads) |
 
 The block is flat, so timing across levels needs no script of its own: sign-off times the whole block.
 
@@ -58,28 +74,27 @@ The block is flat, so timing across levels needs no script of its own: sign-off 
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench, generated vectors in `tb/vectors/` |
 | `model/` | bit-accurate reference model in Python |
-| `tests/` | model tests, unit bench, inputs in `tests/cases/` |
+| `tests/` | model tests, unit bench, own checks, inputs in `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the flow's Tcl library and stage scripts |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification, interface, design review, verification plan, integration notes, pin orders, skew table |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Status
 
-The RTL is frozen at `LANES` = 4 from commit fc7af54 on. Further RTL changes come as ECOs on the frozen design. The outline at freeze, from the whole sign-off run on route-05:
+The RTL is frozen at `LANES` = 4 from commit fc7af54 on. Further RTL changes come as ECOs on the frozen design. The outline at freeze is core 3,849.6 x 858.06 um (3,303,188 um2) and die 3,870.16 x 882.0 um (3,413,481 um2), now a goal of the locked limits.
 
-| outline | width (um) | height (um) | area (um2) |
-|---|---|---|---|
-| core | 3,849.6 | 858.06 | 3,303,188 |
-| die | 3,870.16 | 882.0 | 3,413,481 |
+Closed:
 
-The whole `signoff run signoff/rics.toml` on route-05 (both modes, slow, typical and fast corners) gave SIGNOFF PASS: 29 checks passed, among them setup and hold in both modes at all three corners, electrical limits, parasitics, crossings, equivalence and the RTL match, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). Frozen, rebuilt, levels, faults and record had nothing to judge. Its figures are in runs/signoff.csv and its report in runs/route-05.rst. The project's own scripts pass on the same database: the skew table, the hold-buffer share, the scan shift simulation and the reset simulation. The pending list is empty. The same sign-off also passed on route-04, whose own skew table missed one offset by 9 ps.
+- The whole `signoff run signoff/rics.toml` on route-06 (both modes, slow, typical and fast corners) gave SIGNOFF PASS: 29 checks passed, among them setup and hold in both modes at all three corners, electrical limits, parasitics, crossings, equivalence and the RTL match, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). Frozen, rebuilt, levels, faults and record had nothing to judge. Its figures are in runs/signoff.csv. The pending list is empty.
+- The project's own scripts pass on the same database: the skew table, the hold-buffer share, the scan shift simulation, the reset simulation, the floorplan check, the hand-off view and abstract checks and the pin orders.
+- The closure fixes of route-06 (runs/route-06.rst): scan ports budgeted against their own chain's clock in shift mode, one tie cell for up to eight nearby loads (5,513 to 1,291 tie cells), slew repaired above half the kit's limit (the route-05 worst path went from +0.137 to +2.697 ns), the clock trunk held as routed through the ECO (the router reads non-default-rule wires back at default width), and the clk_core loops measured and kept on the common arrival with their figures.
 
 Open:
 
-- The ECO routes the clock trunk again in every run that changes a cell, because the router leaves trunk nets open when it reads them back with their non-default rule. That routing moves the macro offsets by up to 0.04 ns, which the ECO's offset limit allows for.
+- The router reads a routed wire back at the layer's default width whatever its non-default rule. The ECO works round it by holding every such net as special wiring while it routes. Whether a new net keeps the rule's spacing from held wiring was not tested, since no changed shape came near the trunk.
 - The Metal5 core straps of the plan are left out of the grid (specification, Floorplan), so the rows are fed from TopMetal1 only. The static drop is far inside the limit all the same.
-- About 5,500 tie cells, most of them on the reset pins of flip-flops without reset (runs/place-02.rst).
 - Three mutants survive in the sign-off draw. Two have no port-visible effect that the specification fixes. The third (the overflow event sender's pending flag) is caught by the bench run `overflow`, which stays outside the sign-off list because of its length (verification plan).
 - The reset simulation finds unknown control outputs, not missing resets (verification plan).
+- Not checked by any run: metal density (not in the DRC deck; the GDS has no fill and no seal ring), the SRAMs' insides in LVS (black boxes), glitch power, pin access from a chip-level router, and the Liberty models' arcs against flat timing. The hand-off constraints use one reference register per clock for both corners, where sign-off picks one per corner (at most 2 ps apart in route-06).
