@@ -457,8 +457,8 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 
 .. figures of the release run
 
-.. |run| replace:: route-06
-.. |commit| replace:: 2a8eb0a
+.. |run| replace:: route-07
+.. |commit| replace:: e46fa4e
 
 .. outline, macros and pins
 
@@ -493,7 +493,7 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |tm1 y| replace:: 10.71 to 870.03
 .. |power| replace:: 49.0 mW
 .. |ir vdd mv| replace:: 0.92 mV
-.. |ir vss mv| replace:: 0.87 mV
+.. |ir vss mv| replace:: 0.88 mV
 .. |ir pct| replace:: 0.076%
 .. |ir chip pct| replace:: 2.924%
 

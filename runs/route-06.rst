@@ -1,5 +1,5 @@
 route-06: closure fixes at their cause
-=====================================
+======================================
 
 ``make all-flow`` from synthesis to GDS with the scripts of commit 2a8eb0a (8 threads, about 25 minutes), then ``make views check-views pin-order`` and ``signoff run signoff/rics.toml`` on the same database. The RTL is the frozen design of route-05. A first pass with the tie sharing and the shift budgets alone, and the old ECO, is listed as route-06a in the table of runs.
 

@@ -87,10 +87,19 @@ Runs
      - not measured
    * - route-06
      - 2a8eb0a
-     - GDS and whole sign-off run
-     - +0.916
+     - GDS and whole sign-off run, SIGNOFF PASS
+     - +0.916 (sign-off worst +0.407, clk_tdc)
      - 0
      - +0.063 (func and shift, fast)
      - 0 (global route)
-     - see route-06.rst
+     - 0 (sign-off deck), 0 router violations
+     - 671,130
+   * - route-07
+     - e46fa4e, fresh clone, release 1.0
+     - GDS, views and whole sign-off run
+     - +0.916 (sign-off worst +0.407, clk_tdc)
+     - 0
+     - +0.063 (func and shift, fast)
+     - 0 (global route)
+     - 0 (sign-off deck), 0 router violations
      - 671,130

@@ -2,15 +2,21 @@
 
 Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope ASIC. Photon records from the TDC are binned into pixels through a lifetime-filter table, every pixel is sent to the host and kept in a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums, which are streamed out after a window of 1 to 64 frames. It is one flat block, `rics`, in IHP SG13G2, with three asynchronous clocks (`clk_core` 120 MHz, `clk_tdc` 80 MHz, `pclk` 50 MHz) and nine SRAM macros.
 
-![Routed layout, route-06](runs/route-06-small.png)
+![Routed layout, release run route-07](runs/route-06-small.png)
 
-The picture shows the routed block of run route-06: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
+The picture shows the routed block of the release run route-07, whose layout is identical to route-06's: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
+
+## Release 1.0
+
+Version 1.0 is tagged `v1.0`. Its design and flow are those of commit e46fa4e, and its release run, route-07, is `make signoff` from a fresh clone of that commit with an empty build folder: SIGNOFF PASS, and every own script passed. The commits after e46fa4e change only `README.md`, `doc/` and the run records in `runs/` (not `runs/signoff.csv`), which no build step reads.
+
+The installed `signoff` command (version 1.6d) is the sign-off tool that the project needs. Only its SIGNOFF PASS counts as signed off.
 
 ## Targets and results
 
-Figures are from run route-06 (scripts of commit 2a8eb0a, record in runs/route-06.rst): the own scripts' figures from `make all-flow`, and the sign-off figures from `signoff run signoff/rics.toml` on the same database.
+Figures are from the release run route-07 (commit e46fa4e, record in runs/route-07.rst, whose database is identical to route-06's in runs/route-06.rst): the own scripts' figures from `make all-flow`, and the sign-off figures from `signoff run signoff/rics.toml` on the same database.
 
-| target | limit | measured (route-06) |
+| target | limit | measured (route-07) |
 |---|---|---|
 | setup, slow corner | WNS >= 0 | func: clk_core +0.916 ns, clk_tdc +0.407 ns, pclk +5.193 ns; shift: +24.593 ns |
 | hold, slow and fast corners, func and shift | WNS >= 0 | fast: +0.063 ns (func and shift); slow: +0.101 ns func, +0.100 ns shift |
@@ -85,9 +91,9 @@ The block is flat, so timing across levels needs no script of its own: sign-off 
 
 The RTL is frozen at `LANES` = 4 from commit fc7af54 on. Further RTL changes come as ECOs on the frozen design. The outline at freeze is core 3,849.6 x 858.06 um (3,303,188 um2) and die 3,870.16 x 882.0 um (3,413,481 um2), now a goal of the locked limits.
 
-Closed:
+Closed in release 1.0:
 
-- The whole `signoff run signoff/rics.toml` on route-06 (both modes, slow, typical and fast corners) gave SIGNOFF PASS: 29 checks passed, among them setup and hold in both modes at all three corners, electrical limits, parasitics, crossings, equivalence and the RTL match, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). Frozen, rebuilt, levels, faults and record had nothing to judge. Its figures are in runs/signoff.csv. The pending list is empty.
+- The whole `signoff run signoff/rics.toml` on route-07 (both modes, slow, typical and fast corners) gave SIGNOFF PASS: 29 checks passed, among them setup and hold in both modes at all three corners, electrical limits, parasitics, crossings, equivalence and the RTL match, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). Frozen, rebuilt, levels and faults had nothing to judge, and lock had nothing to compare in the fresh clone (`signoff lock` passes in the working checkout). The record check found every figure within 2% of runs/signoff.csv, which holds route-06's figures. The pending list is empty.
 - The project's own scripts pass on the same database: the skew table, the hold-buffer share, the scan shift simulation, the reset simulation, the floorplan check, the hand-off view and abstract checks and the pin orders.
 - The closure fixes of route-06 (runs/route-06.rst): scan ports budgeted against their own chain's clock in shift mode, one tie cell for up to eight nearby loads (5,513 to 1,291 tie cells), slew repaired above half the kit's limit (the route-05 worst path went from +0.137 to +2.697 ns), the clock trunk held as routed through the ECO (the router reads non-default-rule wires back at default width), and the clk_core loops measured and kept on the common arrival with their figures.
 
@@ -97,4 +103,4 @@ Open:
 - The Metal5 core straps of the plan are left out of the grid (specification, Floorplan), so the rows are fed from TopMetal1 only. The static drop is far inside the limit all the same.
 - Three mutants survive in the sign-off draw. Two have no port-visible effect that the specification fixes. The third (the overflow event sender's pending flag) is caught by the bench run `overflow`, which stays outside the sign-off list because of its length (verification plan).
 - The reset simulation finds unknown control outputs, not missing resets (verification plan).
-- Not checked by any run: metal density (not in the DRC deck; the GDS has no fill and no seal ring), the SRAMs' insides in LVS (black boxes), glitch power, pin access from a chip-level router, and the Liberty models' arcs against flat timing. The hand-off constraints use one reference register per clock for both corners, where sign-off picks one per corner (at most 2 ps apart in route-06).
+- Not checked by any run: metal density (not in the DRC deck; the GDS has no fill and no seal ring), the SRAMs' insides in LVS (black boxes), glitch power, pin access from a chip-level router, and the Liberty models' arcs against flat timing. The hand-off constraints use one reference register per clock for both corners, where sign-off picks one per corner (at most 2 ps apart on route-05's database).
