@@ -438,7 +438,7 @@ Hand-off views
 
 ``make check-views`` times the views and compares their slack with the flow's own reports on the same database.
 
-The Liberty model covers ``func`` mode only. Shift timing at the chip level uses ``rics.v`` with ``rics_CORNER.spef`` and ``rics_shift.sdc``. No views are built for the typical corner. The GDS has no seal ring and no metal fill.
+The Liberty model covers ``func`` mode only. It is written by ``write_timing_model`` in a session of its own for each corner, on the extracted parasitics and the ``func`` constraints without the input drivers, since the tool would otherwise count a driver's delay into every arc. Its clock-tree paths include the block's insertion delay. Shift timing at the chip level uses ``rics.v`` with ``rics_CORNER.spef`` and ``rics_shift.sdc``. No views are built for the typical corner. The GDS has no seal ring and no metal fill.
 
 What no check covers
 --------------------
