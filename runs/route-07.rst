@@ -41,7 +41,6 @@ Sign-off
     PASS  drc          3 of 3 items passed
     PASS  goals        2 of 2 items passed
     PASS  record       16 of 16 items passed, 0 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     SIGNOFF PASS rics: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
     figures: bench_line_cycles=33446 synth_cells=31794 die_area_um2=3.4135e+06 ... power_mw=49.019 period_ns=8.333 setup_slack_ns=0.40726 hold_slack_ns=0.063137
 
