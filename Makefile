@@ -13,7 +13,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/lib.tcl
 # a stage runs again only when the content of one of its inputs changes
 stamp = @mkdir -p $(FLOW)/stamps $(FLOW)/logs; md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place reports check-floorplan clean-flow scan cts route eco final gds final-reports loop-slack skew-table hold-share scan-sim reset-sim all-flow views signoff FORCE
+.PHONY: synth floorplan pdn place reports check-floorplan clean-flow scan cts route-plan route eco final gds final-reports loop-slack skew-table hold-share scan-sim reset-sim all-flow views signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY: $(FLOW)/stamps/report_func.md5 $(FLOW)/stamps/report_shift.md5
 
@@ -96,6 +96,11 @@ final-reports: $(FINAL_REPORTS)
 $(FLOW)/reports/final_%.txt: $(FLOW)/final.odb flow/report_timing.tcl
 	STAGE=final MODE=$(firstword $(subst _, ,$*)) CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
 	  $(OPENROAD) flow/report_timing.tcl > $(FLOW)/logs/report_final_$*.log 2>&1
+
+# global route of the clocked placement, to judge a change before detailed routing
+route-plan: $(FLOW)/6_shift.odb flow/route_plan.tcl
+	$(OPENROAD) flow/route_plan.tcl > $(FLOW)/logs/route_plan.log 2>&1
+	cat $(FLOW)/reports/6_shift_route_plan.txt
 
 # checks on the routed block
 # worst slack into, out of and inside each clk_core loop, per corner

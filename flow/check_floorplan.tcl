@@ -172,6 +172,36 @@ foreach net [$block getNets] {
 }
 check [expr {$top_metal2 == 0}] "nothing on TopMetal2 ($top_metal2 shapes)"
 
+# every row lies within one strap pitch of a Metal5 strap of each net that runs along it
+set metal5 [[$block getTech] findLayer Metal5]
+set row_straps {VDD {} VSS {}}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $metal5} continue
+      if {[$shape getWireShapeType] ne "STRIPE"} continue
+      dict lappend row_straps $net [list [$shape xMin] [$shape xMax] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+    }
+  }
+}
+set reach [dbu $strap_m5_pitch]
+# pdngen trims a strap at the last TopMetal1 strap that it meets, up to one pitch short of a row end
+set trim [dbu $strap_tm1_pitch]
+set unfed {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach net {VDD VSS} {
+    set found 0
+    foreach strap [dict get $row_straps $net] {
+      lassign $strap x0 x1 y
+      if {$x0 <= [$box xMin] + $trim && $x1 >= [$box xMax] - $trim && abs($y - $middle) <= $reach} { set found 1; break }
+    }
+    if {!$found} { lappend unfed "[$row getName] $net" }
+  }
+}
+check [expr {[llength $unfed] == 0}] "every row within $strap_m5_pitch um of a Metal5 strap of each net ([llength $unfed] without[expr {[llength $unfed] ? ", first [lindex $unfed 0]" : ""}])"
+
 # macro supplies reach the Metal5 grid
 dict for {role inst} $macros {
   set box [$inst getBBox]

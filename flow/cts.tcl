@@ -35,9 +35,7 @@ set early_macros [lmap role $early_roles { dict get $macros $role }]
 foreach inst $early_macros { [$inst findITerm A_CLK] disconnect }
 
 # trunk on the channel centre line, between the macro rows
-set north_bottom [tcl::mathfunc::min {*}[lmap role $north_row { microns [[[dict get $macros $role] getBBox] yMin] }]]
-set south_top [tcl::mathfunc::max {*}[lmap role $south_row { microns [[[dict get $macros $role] getBBox] yMax] }]]
-set channel_y [expr {($north_bottom + $south_top) / 2}]
+set channel_y [channel_centre]
 set root_net [[$block findBTerm clk_core] getNet]
 set sinks [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 foreach iterm $sinks { $iterm disconnect }

@@ -66,6 +66,15 @@ proc find_macros {} {
   return $found
 }
 
+# y of the centre line between the macro rows, where the clock trunk runs
+proc channel_centre {} {
+  global north_row south_row
+  set macros [find_macros]
+  set north_bottom [tcl::mathfunc::min {*}[lmap role $north_row { microns [[[dict get $macros $role] getBBox] yMin] }]]
+  set south_top [tcl::mathfunc::max {*}[lmap role $south_row { microns [[[dict get $macros $role] getBBox] yMax] }]]
+  return [expr {($north_bottom + $south_top) / 2}]
+}
+
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -145,4 +154,15 @@ proc extract_corner {corner {keep ""}} {
   } else {
     file delete $spef
   }
+}
+
+# global route as the routing stage runs it; stops on any overflow
+proc global_route_plan {{congestion 7_route_congestion.rpt}} {
+  global build signal_layer_min signal_layer_max clock_layer_min route_adjustments
+  # the clock range binds only nets without register pins, so the trunk and the upper tree run on Metal4 and Metal5
+  set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
+  foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+  file mkdir $build/reports
+  global_route -congestion_iterations 100 -congestion_report_file $build/reports/$congestion -verbose
+  estimate_parasitics -global_routing
 }

@@ -8,14 +8,8 @@ set_parasitics
 set_dont_use $resize_dont_use
 set block [ord::get_db_block]
 
-# the clock range binds only nets without register pins, so the trunk and the upper tree run on Metal4 and Metal5
-set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
-foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-
 # global route stops on any overflow, so detailed routing never starts on a congested plan
-file mkdir $build/reports
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/7_route_congestion.rpt
-estimate_parasitics -global_routing
+global_route_plan
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

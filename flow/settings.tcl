@@ -89,6 +89,7 @@ set pin_layer_vertical Metal2
 # power grid
 set rail_width 0.44
 set strap_m5_width 2.0
+set strap_m5_pitch 75.6
 set strap_m5_macro_pitch 25.2
 set strap_tm1_width 2.2
 set strap_tm1_pitch 75.6
