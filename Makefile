@@ -151,11 +151,12 @@ pin-order:
 # the whole sign-off on the rebuilt design, after the project's own checks
 SIGNOFF_JOBS ?= 8
 # the command runs even when an own check failed, and make then fails after it
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff:
 	status=0; \
 	$(MAKE) -k all-flow views || status=1; \
 	$(MAKE) -k check-views pin-order || status=1; \
-	signoff run signoff/rics.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/rics || status=1; \
+	signoff run signoff/rics.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/rics $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off failed"; fi; \
 	exit $$status
 
