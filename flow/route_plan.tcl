@@ -21,12 +21,34 @@ proc note {text} {
   puts $report $text
 }
 
-# worst setup slack of each clock at the slow corner, worst hold at each corner
-foreach path [find_timing_paths -path_delay max -corner slow_1p08V_125C -group_path_count 1 -endpoint_path_count 1] {
-  note [format "setup %-8s slow %8.3f ns" [get_full_name [get_property $path endpoint_clock]] [get_property $path slack]]
+# worst setup slack of each clock at the slow corner, worst hold at each corner; on the routed database
+# the final reports time the extracted parasitics instead
+if {!$routed} {
+  foreach path [find_timing_paths -path_delay max -corner slow_1p08V_125C -group_path_count 1 -endpoint_path_count 1] {
+    note [format "setup %-8s slow %8.3f ns" [get_full_name [get_property $path endpoint_clock]] [get_property $path slack]]
+  }
+  foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
+    set slacks [lmap path [find_timing_paths -path_delay min -corner $corner -group_path_count 1] { get_property $path slack }]
+    note [format "hold  all      %s %8.3f ns" $corner [tcl::mathfunc::min {*}$slacks]]
+  }
 }
-foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
-  note [format "hold  all      %s %8.3f ns" $corner [expr {[sta::worst_slack_cmd min] * 1e9}]]
+
+# routed wire shapes of a net on one layer, as {x0 y0 x1 y1}
+proc wire_boxes {net layer} {
+  set boxes {}
+  if {[$net getWire] eq "NULL"} { return $boxes }
+  set itr [odb::new_dbWirePathItr]
+  $itr begin [$net getWire]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer} continue
+      lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
 }
 
 # Metal5 in the channel between the macro rows: free tracks after the supply straps, and the signal wire
@@ -65,17 +87,53 @@ set length 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {$routed} {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set shapes [lmap shape [$wire getGeometry] { expr {[$shape isVia] || [$shape getTechLayer] ne $metal5 ? [continue] : [$shape getBox]} }]
+    set boxes [wire_boxes $net $metal5]
   } else {
-    set shapes [lmap guide [$net getGuides] { expr {[$guide getLayer] ne $metal5 ? [continue] : [$guide getBox]} }]
+    set boxes {}
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $metal5} continue
+      set box [$guide getBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
-  foreach box $shapes {
-    if {[$box yMax] <= $channel_bottom || [$box yMin] >= $channel_top} continue
-    set length [expr {$length + [$box dx]}]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$y1 <= $channel_bottom || $y0 >= $channel_top} continue
+    set length [expr {$length + $x1 - $x0}]
   }
 }
 set capacity [expr {double($track_count - $lost) * ($right - $left)}]
 note [format "channel Metal5 signal wire %.0f um, %.1f%% of the free tracks" [microns $length] [expr {100.0 * $length / $capacity}]]
+
+# clearance between the clock trunk's routed Metal5 wires and the nearest supply strap, since sign-off
+# holds non-default-rule nets to the LEF spacing only
+if {$routed} {
+  set straps {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia] && [$shape getTechLayer] eq $metal5} { lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+      }
+    }
+  }
+  set nearest ""
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} continue
+    foreach box [wire_boxes $net $metal5] {
+      lassign $box wire_x0 wire_y0 wire_x1 wire_y1
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set gap_x [expr {max($x0 - $wire_x1, $wire_x0 - $x1, 0)}]
+        set gap_y [expr {max($y0 - $wire_y1, $wire_y0 - $y1, 0)}]
+        set gap [expr {hypot($gap_x, $gap_y)}]
+        if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap [$net getName] $wire_y0] }
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    note "trunk Metal5 clearance: no routed non-default-rule wire on Metal5"
+  } else {
+    note [format "trunk Metal5 clearance %.2f um (net %s at y %.2f um), rule spacing %.2f um" [microns [lindex $nearest 0]] [lindex $nearest 1] [microns [lindex $nearest 2]] $trunk_spacing_rule]
+  }
+}
 close $report
