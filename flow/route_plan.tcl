@@ -112,28 +112,35 @@ if {$routed} {
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
       foreach shape [$swire getWires] {
-        if {![$shape isVia] && [$shape getTechLayer] eq $metal5} { lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+        if {![$shape isVia] && [$shape getTechLayer] eq $metal5} {
+          lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] [$shape getWireShapeType]]
+        }
       }
     }
   }
-  set nearest ""
+  set nearest {STRIPE "" other ""}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} continue
     foreach box [wire_boxes $net $metal5] {
       lassign $box wire_x0 wire_y0 wire_x1 wire_y1
       foreach strap $straps {
-        lassign $strap x0 y0 x1 y1
+        lassign $strap x0 y0 x1 y1 type
+        set kind [expr {$type eq "STRIPE" ? "STRIPE" : "other"}]
         set gap_x [expr {max($x0 - $wire_x1, $wire_x0 - $x1, 0)}]
         set gap_y [expr {max($y0 - $wire_y1, $wire_y0 - $y1, 0)}]
         set gap [expr {hypot($gap_x, $gap_y)}]
-        if {$nearest eq "" || $gap < [lindex $nearest 0]} { set nearest [list $gap [$net getName] $wire_y0] }
+        set best [dict get $nearest $kind]
+        if {$best eq "" || $gap < [lindex $best 0]} { dict set nearest $kind [list $gap [$net getName] $wire_y0] }
       }
     }
   }
-  if {$nearest eq ""} {
-    note "trunk Metal5 clearance: no routed non-default-rule wire on Metal5"
-  } else {
-    note [format "trunk Metal5 clearance %.2f um (net %s at y %.2f um), rule spacing %.2f um" [microns [lindex $nearest 0]] [lindex $nearest 1] [microns [lindex $nearest 2]] $trunk_spacing_rule]
+  foreach {kind label} {STRIPE "strap" other "via pad"} {
+    set best [dict get $nearest $kind]
+    if {$best eq ""} {
+      note "trunk Metal5 clearance to a supply $label: no routed non-default-rule wire on Metal5"
+    } else {
+      note [format "trunk Metal5 clearance to a supply %s %.2f um (net %s at y %.2f um), rule spacing %.2f um" $label [microns [lindex $best 0]] [lindex $best 1] [microns [lindex $best 2]] $trunk_spacing_rule]
+    }
   }
 }
 close $report
