@@ -84,13 +84,21 @@ foreach iterm $sinks {
   $iterm connect $nearest
 }
 
-# a tap with nothing near it goes
+# a tap with fewer sinks than one leaf cluster gets no tree below it, so its sinks would see the trunk's
+# arrival, about 0.65 ns early at the slow corner; such a tap goes, and its sinks join the nearest other tap
 foreach tap $taps {
   set net [lindex $tap 0]
-  if {[llength [$net getITerms]] > 1} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] >= $cts_cluster_size} continue
+  set taps [lsearch -all -inline -not -exact $taps $tap]
+  foreach iterm $loads {
+    set x [lindex [center [$iterm getInst]] 0]
+    set nearest [lindex [lsort -real -index 1 [lmap other $taps { list [lindex $other 0] [expr {abs([lindex $other 1] - $x)}] }]] 0 0]
+    $iterm disconnect
+    $iterm connect $nearest
+  }
   odb::dbInst_destroy [[lindex [$net getITerms] 0] getInst]
   odb::dbNet_destroy $net
-  set taps [lsearch -all -inline -not -exact $taps $tap]
 }
 set tap_nets [lmap tap $taps { lindex $tap 0 }]
 
