@@ -122,7 +122,7 @@ all-flow: $(FLOW)/final.gds reports final-reports
 	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan
 
 # hand-off views: abstract, netlist and GDS, then parasitics and timing model one corner a session,
-# then the constraints of each mode with every mean-arrival reference resolved at both corners
+# then the constraints of each mode and corner with every mean-arrival reference resolved
 VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
 VIEW_MODES := func shift
 .PHONY: check-views pin-order
@@ -131,9 +131,9 @@ views: $(FLOW)/final.gds
 	for corner in $(VIEW_CORNERS); do \
 	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
-	for mode in $(VIEW_MODES); do \
-	  MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl > $(FLOW)/logs/handoff_sdc_$$mode.log 2>&1 || exit 1; \
-	done
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_sdc.tcl > $(FLOW)/logs/handoff_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
 
 # the views alone in a plain timer against the flow's reports on the same database, and the abstract against the floorplan
 check-views:

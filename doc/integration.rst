@@ -97,37 +97,45 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VD
    * - Metal5
      - horizontal
      - 2.0
+     - 75.6 per net
+     - over the standard-cell rows, each strap in the middle of a row between two rails, ``VSS`` and ``VDD`` straps 3.78 um apart. They join every TopMetal1 strap of their net that they cross.
+   * - Metal5
+     - horizontal
+     - 2.0
      - 25.2
-     - over the macros only, across their vertical Metal4 supply pins
+     - over the macros, across their vertical Metal4 supply pins
    * - Metal1
      - horizontal
      - 0.44
      - 3.78 (row height)
-     - standard-cell rails, fed from TopMetal1 through via stacks
+     - standard-cell rails, fed from TopMetal1 through a via stack at each crossing
    * - TopMetal2
      - none
      -
      -
      - nothing drawn, left to the chip
 
-Metal5 straps over the standard-cell rows are left out of the grid (Specification, Floorplan), so the rows are fed from TopMetal1 directly. The block's GDS holds no TopMetal2 shape, and the abstract has no TopMetal2 obstruction. The chip's grid is expected to reach the block's TopMetal1 pins from TopMetal2 through TopVia2.
+The block's GDS holds no TopMetal2 shape, and the abstract has no TopMetal2 obstruction. The chip's grid is expected to reach the block's TopMetal1 pins from TopMetal2 through TopVia2.
 
-The static IR-drop limit of 3% is shared between the block and the chip, since their drops add. The block's share is its measured drop. It was found by sign-off with every TopMetal1 pin shape of each rail held at the supply, at 1.20 V and |power| on the bench workload. A chip grid that reaches only some of the pin shapes must analyse the block's drop again. The chip keeps the limit less the worse rail's drop.
+The static IR-drop limit of 3% (36 mV at 1.20 V) is shared between the block and the chip, since their drops add. The block keeps 1% (12 mV) of each rail and the chip 2% (24 mV). The block's share is set for a chip grid that reaches each TopMetal1 pin of the block at least once, at any point along it. In that worst case a strap carries its share of the block's current (0.80 mA of 40.8 mA, 51 straps a net) from one end, which drops 3.3 mV along its 858 um at 8.2 ohm. The rails and the Metal5 straps add well under 1 mV (Specification, Floorplan). A chip grid that reaches the pins at every TopMetal2 crossing leaves the block with the drop that sign-off measures, shown below. The block's measured drop was found by sign-off with every TopMetal1 pin shape of each rail held at the supply, at 1.20 V and |power| on the bench workload.
 
 .. list-table:: Static IR drop (run |run|)
    :header-rows: 1
 
    * - rail
      - block, measured
-     - left for the chip
+     - block share
+     - chip share
      - limit
    * - ``VDD``
-     - |ir vdd mv| (|ir pct|)
-     - |ir chip pct|
+     - |ir vdd mv| (|ir vdd pct|)
+     - 12 mV (1%)
+     - 24 mV (2%)
      - 3%
    * - ``VSS``
-     - |ir vss mv|
-     - |ir chip pct|
+     - |ir vss mv| (|ir vss pct|)
+     - 12 mV (1%)
+     - 24 mV (2%)
      - 3%
 
 Clocks
@@ -429,8 +437,8 @@ Hand-off views
      - netlist of the routed block, in kit cells and SRAM masters
    * - ``rics.gds``
      - layout of the block, with the kit's cell and SRAM layouts
-   * - ``rics_func.sdc``, ``rics_shift.sdc``
-     - hand-off constraints of each mode, generated from the committed constraints with each mean-arrival reference written out as an explicit ``-reference_pin``, so that a plain OpenSTA session reads them
+   * - ``rics_MODE_CORNER.sdc``
+     - hand-off constraints of each mode (``func``, ``shift``) and corner, generated from the committed constraints with each mean-arrival reference written out as an explicit ``-reference_pin`` to the register nearest the mean at that corner, so that a plain OpenSTA session reads them
    * - ``rics_CORNER.lib``
      - timing model written by OpenROAD's ``write_timing_model``, one corner a session, of ``func`` mode
    * - ``rics_CORNER.spef``
@@ -438,7 +446,7 @@ Hand-off views
 
 ``make check-views`` times the views and compares their slack with the flow's own reports on the same database.
 
-The Liberty model covers ``func`` mode only. It is written by ``write_timing_model`` in a session of its own for each corner, on the extracted parasitics and the ``func`` constraints without the input drivers, since the tool would otherwise count a driver's delay into every arc. Its clock-tree paths include the block's insertion delay. Shift timing at the chip level uses ``rics.v`` with ``rics_CORNER.spef`` and ``rics_shift.sdc``. No views are built for the typical corner. The GDS has no seal ring and no metal fill.
+The Liberty model covers ``func`` mode only. It is written by ``write_timing_model`` in a session of its own for each corner, on the extracted parasitics and the ``func`` constraints without the input drivers, since the tool would otherwise count a driver's delay into every arc. Its clock-tree paths include the block's insertion delay. Shift timing at the chip level uses ``rics.v`` with ``rics_CORNER.spef`` and ``rics_shift_CORNER.sdc``. No views are built for the typical corner. The GDS has no seal ring and no metal fill.
 
 What no check covers
 --------------------
@@ -454,6 +462,8 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 * Missing resets. The four-state reset simulation finds control outputs that are unknown, not resets that are absent.
 * A table access while a record is in the binner pipeline, which cannot be timed from the ports, a status event and its write-1-to-clear in the same ``pclk`` cycle, two ``CONTROL`` writes during one transfer, and any ``LANES`` other than the built value (Verification, Not covered).
 * Capture with ``scan_mode`` at 1 and ``scan_en`` at 0, which is not a mode of the constraints. Only ``func`` and ``shift`` are timed.
+* The block's drop with a chip grid that reaches only some of the TopMetal1 pins. Sign-off holds every pin shape at the supply, and the block's 1% share rests on the estimate in Supply.
+* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, and the clearance of run |run| is given in its run record.
 
 .. figures of the release run
 
@@ -494,8 +504,8 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |power| replace:: 49.0 mW
 .. |ir vdd mv| replace:: 0.92 mV
 .. |ir vss mv| replace:: 0.88 mV
-.. |ir pct| replace:: 0.076%
-.. |ir chip pct| replace:: 2.924%
+.. |ir vdd pct| replace:: 0.076%
+.. |ir vss pct| replace:: 0.073%
 
 .. clock arrivals
 

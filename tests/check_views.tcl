@@ -19,7 +19,7 @@ set loading [captured {
   foreach master $macro_masters { read_liberty $sram_views/lib/${master}_$sram_corner.lib }
   read_verilog $views/rics.v
   link_design rics
-  read_sdc $views/rics_$mode.sdc
+  read_sdc $views/rics_${mode}_$corner.sdc
   read_spef $views/rics_$corner.spef
 }]
 set failures 0

@@ -2,13 +2,21 @@
 
 Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope ASIC. Photon records from the TDC are binned into pixels through a lifetime-filter table, every pixel is sent to the host and kept in a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums, which are streamed out after a window of 1 to 64 frames. It is one flat block, `rics`, in IHP SG13G2, with three asynchronous clocks (`clk_core` 120 MHz, `clk_tdc` 80 MHz, `pclk` 50 MHz) and nine SRAM macros.
 
-![Routed layout, release run route-07](runs/route-06-small.png)
+![Routed layout, release run route-08](runs/route-08-small.png)
 
-The picture shows the routed block of the release run route-07, whose layout is identical to route-06's: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
+The picture shows the routed block of the release run route-08: the two macro rows on the long edges with their pin edges facing the central channel, where the standard cells and most of the wiring lie.
 
-## Release 1.0
+## Release 1.1
 
-Version 1.0 is tagged `v1.0`. Its design and flow are those of commit e46fa4e, and its release run, route-07, is `make signoff` from a fresh clone of that commit with an empty build folder: SIGNOFF PASS, and every own script passed. The commits after e46fa4e change only `README.md`, `doc/` and the run records in `runs/` (not `runs/signoff.csv`), which no build step reads.
+Version 1.1 is the design and flow of commit d8b04c7. Its release run, route-08, is `make signoff SIGNOFF_FLAGS=--record` from a fresh clone of that commit beside the locked limits, with an empty build folder and an empty HOME: @@VERDICT@@ The commits after d8b04c7 change `README.md`, `doc/`, the run records in `runs/` and `flow/route_plan.tcl` (a measurement that no build step runs).
+
+Changes from 1.0 (design and flow of commit e46fa4e, documented at commit 47bbccf):
+
+- The core grid has horizontal Metal5 straps over the standard-cell rows, 2.0 um wide at 75.6 um per net, each in the middle of a row between two rails, besides the TopMetal1 straps and the macro grid (specification, Floorplan). Release 1.0 drew Metal5 over the macros only. The cause of the grid generator's PDN-0179 was found and is recorded in runs/route-08.rst.
+- `make check-floorplan` holds every row to a Metal5 strap of each net, and was seen failing on route-06's placement, which has none.
+- `make route-plan` measures global route of the clocked placement (setup, hold, Metal5 tracks and wire in the channel), and on the final database the routed Metal5 wire and the clock trunk's clearance to the straps.
+- The block keeps a fixed 1% of the 3% IR-drop limit on each rail, and the chip 2% (integration notes, Supply).
+- `make signoff` passes `SIGNOFF_FLAGS` to the sign-off run.
 
 The installed `signoff` command (version 1.6d) is the sign-off tool that the project needs. Only its SIGNOFF PASS counts as signed off.
 
@@ -43,7 +51,7 @@ Figures are from the release run route-07 (commit e46fa4e, record in runs/route-
 | `rics.lef` | abstract: outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1 |
 | `rics.v` | netlist of the routed block |
 | `rics.gds` | layout, with the kit's cell and SRAM layouts |
-| `rics_func.sdc`, `rics_shift.sdc` | constraints of each mode, generated from `constraints/` with every port budget's reference register written out, readable in a plain OpenSTA session |
+| `rics_MODE_CORNER.sdc` | constraints of each mode and corner, generated from `constraints/` with every port budget's reference register written out for that corner, readable in a plain OpenSTA session |
 | `rics_CORNER.lib` | timing model of `func` mode, one corner a session (slow_1p08V_125C, fast_1p32V_m40C) |
 | `rics_CORNER.spef` | parasitics extracted from the routed layout |
 
