@@ -107,3 +107,8 @@ The plan was reviewed against the statement of work before any design work. Each
      - minor
      - A line or frame marker discards the running pixel.
      - model test, bench ``markers``
+   * - SR5
+     - The grid of release 1.0 fed the standard-cell rows from TopMetal1 only and drew Metal5 over the macros alone, against the plan's Metal5 and TopMetal1 over the rows.
+     - serious
+     - Horizontal Metal5 straps over the rows, each in the middle of a row between two rails, so that the grid generator keeps every rail's stack to TopMetal1 (Floorplan, Power grid).
+     - ``make check-floorplan`` (every row within one strap pitch of a Metal5 strap of each net), run route-08

@@ -3,7 +3,7 @@ Integration notes
 
 ``rics`` is Hornstone-RICS, a lifetime-filtered raster image correlation engine, as one flat hard block in IHP SG13G2. It takes photon records from the TDC array on its south edge and sends pixels and correlation sums to the host link on its north edge. It is configured over APB, runs on three mutually asynchronous clocks, and contains nine SRAM macros of the kit. This chapter gives what the chip needs to place, supply, clock, reset, time and test the block. The behaviour at the ports is specified in the interface chapter.
 
-Measured figures are from run |run| (commit |commit|), the release run.
+Measured figures are from run |run| (commit |commit|), the sign-off run of release 1.1, on the database that route-09 built.
 
 Outline and pins
 ----------------
@@ -463,12 +463,12 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 * A table access while a record is in the binner pipeline, which cannot be timed from the ports, a status event and its write-1-to-clear in the same ``pclk`` cycle, two ``CONTROL`` writes during one transfer, and any ``LANES`` other than the built value (Verification, Not covered).
 * Capture with ``scan_mode`` at 1 and ``scan_en`` at 0, which is not a mode of the constraints. Only ``func`` and ``shift`` are timed.
 * The block's drop with a chip grid that reaches only some of the TopMetal1 pins. Sign-off holds every pin shape at the supply, and the block's 1% share rests on the estimate in Supply.
-* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, and the clearance of run |run| is given in its run record.
+* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, and the clearance measured on the database of route-09 is given in its run record.
 
 .. figures of the release run
 
-.. |run| replace:: route-07
-.. |commit| replace:: e46fa4e
+.. |run| replace:: route-10
+.. |commit| replace:: f928e85
 
 .. outline, macros and pins
 
@@ -510,38 +510,38 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. clock arrivals
 
 .. |cap clk_core| replace:: 38.3 fF
-.. |cap clk_tdc| replace:: 90.1 fF
-.. |cap pclk| replace:: 75.7 fF
-.. |core mean slow| replace:: 1.810
-.. |core min slow| replace:: 1.560
-.. |core max slow| replace:: 2.022
-.. |core mean fast| replace:: 0.816
-.. |core min fast| replace:: 0.709
-.. |core max fast| replace:: 0.916
-.. |macros mean slow| replace:: 1.483
-.. |macros min slow| replace:: 1.419
-.. |macros max slow| replace:: 1.566
-.. |macros mean fast| replace:: 0.651
-.. |macros min fast| replace:: 0.601
-.. |macros max fast| replace:: 0.674
-.. |tdc mean slow| replace:: 0.956
-.. |tdc min slow| replace:: 0.847
-.. |tdc max slow| replace:: 1.004
-.. |tdc mean fast| replace:: 0.425
-.. |tdc min fast| replace:: 0.377
-.. |tdc max fast| replace:: 0.443
-.. |apb mean slow| replace:: 1.021
-.. |apb min slow| replace:: 1.003
-.. |apb max slow| replace:: 1.044
-.. |apb mean fast| replace:: 0.441
-.. |apb min fast| replace:: 0.431
-.. |apb max fast| replace:: 0.452
-.. |offsets slow| replace:: 0.244 to 0.391 ns
-.. |offsets fast| replace:: 0.141 to 0.215 ns
+.. |cap clk_tdc| replace:: 97.5 fF
+.. |cap pclk| replace:: 108.8 fF
+.. |core mean slow| replace:: 1.837
+.. |core min slow| replace:: 1.610
+.. |core max slow| replace:: 2.040
+.. |core mean fast| replace:: 0.838
+.. |core min fast| replace:: 0.747
+.. |core max fast| replace:: 0.931
+.. |macros mean slow| replace:: 1.497
+.. |macros min slow| replace:: 1.442
+.. |macros max slow| replace:: 1.558
+.. |macros mean fast| replace:: 0.661
+.. |macros min fast| replace:: 0.605
+.. |macros max fast| replace:: 0.692
+.. |tdc mean slow| replace:: 0.983
+.. |tdc min slow| replace:: 0.928
+.. |tdc max slow| replace:: 1.008
+.. |tdc mean fast| replace:: 0.436
+.. |tdc min fast| replace:: 0.404
+.. |tdc max fast| replace:: 0.454
+.. |apb mean slow| replace:: 1.082
+.. |apb min slow| replace:: 1.048
+.. |apb max slow| replace:: 1.118
+.. |apb mean fast| replace:: 0.459
+.. |apb min fast| replace:: 0.438
+.. |apb max fast| replace:: 0.477
+.. |offsets slow| replace:: 0.273 to 0.388 ns
+.. |offsets fast| replace:: 0.139 to 0.226 ns
 
 .. timing
 
-.. |shift hold| replace:: +0.063 ns
+.. |shift hold| replace:: +0.057 ns
 
 .. scan chains
 

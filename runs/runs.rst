@@ -103,3 +103,30 @@ Runs
      - 0 (global route)
      - 0 (sign-off deck), 0 router violations
      - 671,130
+   * - route-08
+     - d8b04c7, fresh clone
+     - GDS, own checks (skew table failed), sign-off stopped before DRC
+     - +0.969 (clk_tdc +0.189)
+     - 0
+     - +0.063 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations, deck not run
+     - 670,713
+   * - route-09
+     - a39ffba, fresh clone
+     - GDS, views, own checks (view check failed by 7 ps), sign-off stopped
+     - +1.012 (clk_tdc +0.208)
+     - 0
+     - +0.057 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations
+     - 672,279
+   * - route-10
+     - f928e85, route-09's build folder, release 1.1
+     - views, own checks and whole sign-off run on route-09's database
+     - +1.012 (clk_tdc +0.208)
+     - 0
+     - +0.057 (func and shift, fast)
+     - 0 (global route)
+     - @@DRC@@
+     - 672,279
