@@ -323,8 +323,8 @@ The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 strap
 
 The block draws 49.0 mW on the bench workload, 40.8 mA at 1.20 V, spread over 337 rows of 525,900 um in all, or about 78 nA per um of rail. A rail is fed by a via stack wherever it crosses a TopMetal1 strap of its net, every 75.6 um. Each stack has five cuts on each of Via1 to Via4 and two TopVia1 cuts, and carries about 12 uA. Between two stacks a uniformly loaded rail (0.307 ohm per um) drops 0.02 mV. A TopMetal1 strap carries 0.80 mA, 2% of its 33 mA current limit, and drops at most 3.3 mV when fed from one end only.
 
-The Metal5 straps over the rows tie the TopMetal1 straps together along the rows, so a chip grid that reaches only some of the block's pins still feeds every rail. Each Metal5 strap joins each TopMetal1 strap of its net with two TopVia1 cuts. Two cuts need 1.46 um of Metal5 width, and a strap in the middle of a 3.78 um row must keep the wide-metal spacing of 0.24 um to the Metal5 pads of the stacks on both rails, which allows at most 2.86 um. The width of 2.0 um lies between the two, and its current limit is 4 mA. The pitch equals the TopMetal1 pitch, so the mesh is square. In the channel, where the accumulator word and the clock trunk run, the 12 straps take 72 of the 1,131 Metal5 tracks (6.4%).
+The Metal5 straps over the rows tie the TopMetal1 straps together along the rows, so a chip grid that reaches only some of the block's pins still feeds every rail. Each Metal5 strap joins each TopMetal1 strap of its net with two TopVia1 cuts. Two cuts need 1.46 um of Metal5 width, and a strap in the middle of a 3.78 um row must keep the wide-metal spacing of 0.24 um to the 0.62 um Metal5 pads of the stacks on both rails, which allows at most 2.68 um. The width of 2.0 um lies between the two, leaves 0.58 um to each pad, and its current limit is 4 mA. The pitch equals the TopMetal1 pitch, so the mesh is square. In the channel, where the accumulator word and the clock trunk run, the 12 straps take 72 of the 1,131 Metal5 tracks (6.4%).
 
-Each strap sits in the middle of a row, between two rails. The grid generator makes no via between a rail and a Metal5 strap that runs along it, and it drops a rail's stack to TopMetal1 wherever a Metal5 strap of either net lies in its path, even one of its own net. A strap over a rail therefore leaves that rail unconnected, and the generator stops with PDN-0178 (one remaining channel around each strap) and PDN-0179. With the straps between the rails, every rail keeps all its stacks. The strap pairs are placed from the rows and the macro rows by query, with the clock trunk's line midway between two pairs, so that the trunk's double-width Metal5 wire and its 0.42 um spacing stay more than 30 um from the nearest strap.
+Each strap sits in the middle of a row, between two rails. The grid generator makes no via between a rail and a Metal5 strap that runs along it, and it drops a rail's stack to TopMetal1 wherever a Metal5 strap of either net lies in its path, even one of its own net. A strap over a rail therefore leaves that rail unconnected, and the generator stops with PDN-0178 (one remaining channel around each strap) and PDN-0179. With the straps between the rails, every rail keeps all its stacks. The strap pairs are placed from the rows and the macro rows by query, with the channel's centre line, where the trunk buffers stand, midway between two pairs. The router can still lay a trunk segment on another Metal5 track, and the clearance between the trunk's wires and the straps, at least the trunk's 0.42 um spacing, is measured by ``make route-plan`` on the routed database.
 
 

@@ -14,6 +14,7 @@ if {!$routed} {
   global_route_plan 7_route_plan_congestion.rpt
 }
 
+file mkdir $build/reports
 set report [open $build/reports/${stage}_route_plan.txt w]
 proc note {text} {
   global report
