@@ -501,11 +501,11 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |tm1 straps| replace:: 51
 .. |tm1 first vss| replace:: 27.88
 .. |tm1 y| replace:: 10.71 to 870.03
-.. |power| replace:: 49.0 mW
-.. |ir vdd mv| replace:: 0.92 mV
-.. |ir vss mv| replace:: 0.88 mV
-.. |ir vdd pct| replace:: 0.076%
-.. |ir vss pct| replace:: 0.073%
+.. |power| replace:: 49.4 mW
+.. |ir vdd mv| replace:: 0.98 mV
+.. |ir vss mv| replace:: 0.97 mV
+.. |ir vdd pct| replace:: 0.082%
+.. |ir vss pct| replace:: 0.081%
 
 .. clock arrivals
 

@@ -221,8 +221,8 @@ Three scripts check the hand-off views that ``make views`` writes.
      - what passes
      - seen to fail
    * - ``make check-views`` (``tests/check_views.tcl``)
-     - in a plain OpenSTA session per mode and corner, the netlist, the kit's Liberty, the SPEF and the hand-off constraints give every clock's worst setup and hold slack within 5 ps of the flow's own reports, with no read warning, no loaded net without parasitics, and each corner's Liberty model loading with the netlist's ports
-     - a SPEF with one net removed, a clk_tdc reference pin moved 54 ps later, a Liberty model with a pin renamed or cut short, a missing netlist
+     - in a plain OpenSTA session per mode and corner, the netlist, the kit's Liberty, the SPEF and the hand-off constraints of that mode and corner give every clock's worst setup and hold slack within 5 ps of the flow's own reports, with no read warning, no loaded net without parasitics, and each corner's Liberty model loading with the netlist's ports
+     - a SPEF with one net removed, a clk_tdc reference pin moved 54 ps later, a Liberty model with a pin renamed or cut short, a missing netlist, and in run route-09 constraints with one reference register for both corners (7 ps at the fast corner)
    * - ``tests/check_abstract.tcl`` (run by ``make check-views``)
      - the LEF abstract has its supply pins on TopMetal1 only, ``res_*`` on the north edge, ``ph_*`` on the south edge and the rest on the west edge on the layers of the floorplan, obstructions on Metal1 to Metal5 and TopMetal1, and nothing on TopMetal2
      - a copy with ``res_valid`` on Metal4 and a TopMetal2 obstruction

@@ -79,10 +79,10 @@ Figures before and after
      - 0 / 0
    * - static IR drop VDD / VSS (sign-off)
      - 0.92 / 0.88 mV (0.076% / 0.073%)
-     - @@IR@@
+     - 0.98 / 0.97 mV (0.082% / 0.081%), route-10
    * - DRC (sign-off deck)
      - 0
-     - @@DRC@@
+     - 0, route-10
    * - die area
      - 3,870.16 x 882.0 um = 3,413,481 um2
      - 3,870.16 x 882.0 um = 3,413,481 um2

@@ -123,10 +123,10 @@ Runs
      - 672,279
    * - route-10
      - f928e85, route-09's build folder, release 1.1
-     - views, own checks and whole sign-off run on route-09's database
+     - views, own checks and whole sign-off run on route-09's database, SIGNOFF PASS
      - +1.012 (clk_tdc +0.208)
      - 0
      - +0.057 (func and shift, fast)
      - 0 (global route)
-     - @@DRC@@
+     - 0 (sign-off deck), 0 router violations
      - 672,279

@@ -8,7 +8,7 @@ The picture shows the routed block of release 1.1 (run route-09): the two macro 
 
 ## Release 1.1
 
-Version 1.1 is the design and flow of commit f928e85. Its database was built by route-09, `make signoff` from a fresh clone of commit a39ffba beside the locked limits, with an empty build folder and an empty HOME. Commit f928e85 changes only the hand-off constraints (one file per mode and corner) and their check, which route-09's view check had failed by 7 ps. Route-10 is `make signoff SIGNOFF_FLAGS=--record` at f928e85 in route-09's build folder: every stage whose inputs were unchanged was kept, the views, own checks and pin orders were made again, and the whole sign-off ran. @@VERDICT@@ Route-10 did not start from an empty build folder. The commits after f928e85 change only `README.md`, `doc/`, the run records in `runs/` and `flow/route_plan.tcl` (a measurement that no build step runs).
+Version 1.1 is the design and flow of commit f928e85. Its database was built by route-09, `make signoff` from a fresh clone of commit a39ffba beside the locked limits, with an empty build folder and an empty HOME. Commit f928e85 changes only the hand-off constraints (one file per mode and corner) and their check, which route-09's view check had failed by 7 ps. Route-10 is `make signoff SIGNOFF_FLAGS=--record` at f928e85 in route-09's build folder: every stage whose inputs were unchanged was kept, the views, own checks and pin orders were made again, and the whole sign-off ran. It gave SIGNOFF PASS (29 checks passed; frozen, rebuilt, levels, faults and record had nothing to judge, record writing runs/signoff.csv), and every own script passed: the skew table, the hold-buffer share, the scan shift and reset simulations, the floorplan check, the view and abstract checks and the pin orders. Route-10 did not start from an empty build folder. The commits after f928e85 change only `README.md`, `doc/`, the run records in `runs/` (with `runs/signoff.csv`, which route-10 wrote) and `flow/route_plan.tcl` (a measurement that no build step runs).
 
 Changes from release 1.0 (design and flow of commit e46fa4e, documented at commit 47bbccf):
 
@@ -39,10 +39,11 @@ Figures are from release 1.1: the own scripts' figures from route-09 and route-1
 | starting utilization | 52% | 52.0% at floorplan; 53.0% placed without ties and fill (floorplan check) |
 | outline | rectangle near 4.5:1; die area at most 3,414,000 um2 | core 3,849.6 x 858.06 um (4.49:1), die 3,870.16 x 882.0 um, 3,413,481 um2 |
 | pins and layers | TDC south, host north, APB, clocks and scan west; signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | floorplan and abstract checks pass; Metal5 straps over every row (floorplan check) |
-| static IR drop | <= 3% per rail, of which the block keeps 1% | @@IR@@ |
+| static IR drop | <= 3% per rail, of which the block keeps 1% (12 mV) | 0.98 mV on VDD, 0.97 mV on VSS (0.082%), each rail fed over its 51 TopMetal1 pin shapes, at 49.4 mW on the workload |
 | line cycles | <= 33,792 | 33,446, bench workload run |
-| coverage of the RTL | 90% of lines and branches | @@COV@@ |
-| mutants caught | 26 of 30, 14 of 20 in control | @@MUT@@ |
+| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.3% of branches |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%) |
+| cells | about 30,000, ceiling 60,000 | 31,715 logic cells (sign-off count), 40,100 placed cells with buffers, ties and hold cells |
 
 ## Hand-off views
 
@@ -104,7 +105,9 @@ The RTL is frozen at `LANES` = 4 from commit fc7af54 on. Further RTL changes com
 
 Closed in release 1.1:
 
-@@CLOSED@@
+- The whole `signoff run signoff/rics.toml` of route-10 (both modes, slow, typical and fast corners) gave SIGNOFF PASS: 29 checks passed, among them lock, the power grid, setup and hold in both modes at all three corners (typical: setup +2.844 ns, hold +0.111 ns), electrical limits, crossings, equivalence, gate-level simulation, power and static IR drop, routing, antennas, DRC (0 violations, density not checked) and LVS (the kit's SRAMs as black boxes). The pending list is empty.
+- Every own script passed in the same run: the skew table, the hold-buffer share, the scan shift simulation, the reset simulation, the floorplan check with the Metal5 straps, the hand-off view and abstract checks and the pin orders.
+- Requirement 5 in full: Metal5 and TopMetal1 grid over the rows, supply pins on TopMetal1 only, nothing on TopMetal2, signals on Metal1 to Metal5.
 
 Open:
 
