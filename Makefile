@@ -90,26 +90,40 @@ $(FLOW)/final.odb: $(FLOW)/stamps/final.md5
 $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.sh
 	flow/gds.sh > $(FLOW)/logs/gds.log 2>&1
 
-# timing of the routed block in each mode at each corner, on extracted parasitics
-FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(FLOW)/reports/final_$(mode)_$(corner).txt))
+# speed grades by sign-off name: the layout is implemented to rics_133 (clk_core 7.5 ns) and judged at both
+GRADES := rics rics_133
+CORNERS := slow_1p08V_125C fast_1p32V_m40C
+MODES := func shift
+
+# timing of the routed block at each grade, in each mode at each corner, on extracted parasitics
+FINAL_REPORTS := $(foreach grade,$(GRADES),$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(FLOW)/reports/$(grade)/final_$(mode)_$(corner).txt)))
 final-reports: $(FINAL_REPORTS)
-$(FLOW)/reports/final_%.txt: $(FLOW)/final.odb flow/report_timing.tcl
-	STAGE=final MODE=$(firstword $(subst _, ,$*)) CORNER=$(patsubst $(firstword $(subst _, ,$*))_%,%,$*) \
-	  $(OPENROAD) flow/report_timing.tcl > $(FLOW)/logs/report_final_$*.log 2>&1
+
+# worst slack into, out of and inside each clk_core loop, per grade and corner
+LOOP_SLACK := $(foreach grade,$(GRADES),$(foreach corner,$(CORNERS),$(FLOW)/reports/$(grade)/loop_slack_$(corner).tsv))
+loop-slack: $(LOOP_SLACK)
+
+define grade_rules
+$(FLOW)/reports/$(1)/final_%.txt: $(FLOW)/final.odb flow/report_timing.tcl constraints/func.sdc constraints/shift.sdc
+	GRADE=$(1) STAGE=final MODE=$$(firstword $$(subst _, ,$$*)) CORNER=$$(patsubst $$(firstword $$(subst _, ,$$*))_%,%,$$*) \
+	  $(OPENROAD) flow/report_timing.tcl > $(FLOW)/logs/report_final_$(1)_$$*.log 2>&1
+$(FLOW)/reports/$(1)/loop_slack_%.tsv: $(FLOW)/final.odb flow/loop_slack.tcl constraints/func.sdc
+	GRADE=$(1) STAGE=final MODE=func CORNER=$$* $(OPENROAD) flow/loop_slack.tcl > $(FLOW)/logs/loop_slack_$(1)_$$*.log 2>&1
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_rules,$(grade))))
 
 # global route of the clocked placement, to judge a change before detailed routing
 route-plan: $(FLOW)/6_shift.odb flow/route_plan.tcl
 	$(OPENROAD) flow/route_plan.tcl > $(FLOW)/logs/route_plan.log 2>&1
 	cat $(FLOW)/reports/6_shift_route_plan.txt
 
-# checks on the routed block
-# worst slack into, out of and inside each clk_core loop, per corner
-LOOP_SLACK := $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(FLOW)/reports/loop_slack_$(corner).tsv)
-loop-slack: $(LOOP_SLACK)
-$(FLOW)/reports/loop_slack_%.tsv: $(FLOW)/final.odb flow/loop_slack.tcl
-	STAGE=final MODE=func CORNER=$* $(OPENROAD) flow/loop_slack.tcl > $(FLOW)/logs/loop_slack_$*.log 2>&1
+# checks on the routed block: the skew table of each grade, the hold-buffer share and the simulations of the layout
 skew-table: $(FLOW)/final.odb $(LOOP_SLACK)
-	python3 tests/skew_table.py --build $(FLOW) --loop-slack --rst doc/skew_table.rst
+	status=0; \
+	for grade in $(GRADES); do \
+	  python3 tests/skew_table.py --build $(FLOW) --grade $$grade --loop-slack --rst doc/skew_table_$$grade.rst || status=1; \
+	done; \
+	exit $$status
 hold-share: $(FLOW)/final.odb
 	DATABASE=$(FLOW)/final.odb $(OPENROAD) tests/hold_share.tcl
 scan-sim: $(FLOW)/final.odb
@@ -121,26 +135,24 @@ reset-sim: $(FLOW)/final.odb
 all-flow: $(FLOW)/final.gds reports final-reports
 	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan
 
-# hand-off views: abstract, netlist and GDS, then parasitics and timing model one corner a session,
-# then the constraints of each mode and corner with every mean-arrival reference resolved
-VIEW_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-VIEW_MODES := func shift
+# hand-off views: abstract, netlist and GDS, then parasitics and the timing model of each grade one corner a session,
+# then the constraints of each grade, mode and corner with every mean-arrival reference resolved
 .PHONY: check-views pin-order
 views: $(FLOW)/final.gds
 	$(OPENROAD) flow/abstract.tcl > $(FLOW)/logs/abstract.log 2>&1
-	for corner in $(VIEW_CORNERS); do \
-	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_sdc.tcl > $(FLOW)/logs/handoff_sdc_$${mode}_$$corner.log 2>&1 || exit 1; \
+	for grade in $(GRADES); do for corner in $(CORNERS); do \
+	  GRADE=$$grade CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW)/logs/views_$${grade}_$$corner.log 2>&1 || exit 1; \
 	done; done
+	for grade in $(GRADES); do for mode in $(MODES); do for corner in $(CORNERS); do \
+	  GRADE=$$grade MODE=$$mode CORNER=$$corner $(OPENROAD) flow/handoff_sdc.tcl > $(FLOW)/logs/handoff_sdc_$${grade}_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done; done
 
 # the views alone in a plain timer against the flow's reports on the same database, and the abstract against the floorplan
 check-views:
 	status=0; \
-	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
-	  VIEWS=$(FLOW)/views REPORTS=$(FLOW)/reports MODE=$$mode CORNER=$$corner sta -no_init -exit tests/check_views.tcl || status=1; \
-	done; done; \
+	for grade in $(GRADES); do for mode in $(MODES); do for corner in $(CORNERS); do \
+	  GRADE=$$grade VIEWS=$(FLOW)/views REPORTS=$(FLOW)/reports/$$grade MODE=$$mode CORNER=$$corner sta -no_init -exit tests/check_views.tcl || status=1; \
+	done; done; done; \
 	LEF=$(FLOW)/views/rics.lef $(OPENROAD) tests/check_abstract.tcl || status=1; \
 	exit $$status
 
@@ -148,7 +160,8 @@ check-views:
 pin-order:
 	$(OPENROAD) tests/pin_order.tcl
 
-# the whole sign-off on the rebuilt design, after the project's own checks
+# the whole sign-off of each grade on the one rebuilt layout, after the project's own checks; the two runs
+# go side by side, each with its own folder, and each records its own rows in runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 # the command runs even when an own check failed, and make then fails after it
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
@@ -156,8 +169,18 @@ signoff:
 	status=0; \
 	$(MAKE) -k all-flow views || status=1; \
 	$(MAKE) -k check-views pin-order || status=1; \
-	signoff run signoff/rics.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/rics $(SIGNOFF_FLAGS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: an own check or the sign-off failed"; fi; \
+	pids=""; \
+	for grade in $(GRADES); do \
+	  signoff run signoff/$$grade.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/$$grade $(SIGNOFF_FLAGS) \
+	    > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	  sleep 60; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do tail -n 3 build/signoff/$$grade.log; done; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) for grade in $(GRADES); do \
+	  grep -q "^$$grade,period_ns," runs/signoff.csv || { echo "runs/signoff.csv has no rows of $$grade"; status=1; }; \
+	done;; esac; \
+	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
 check-floorplan: $(FLOW)/4_place.odb

@@ -1,6 +1,11 @@
-# clk_core, 120 MHz from the chip clock generator
-create_clock -name clk_core -period 8.333 [get_ports clk_core]
-set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+# clk_core from the chip clock generator, at the period of the speed grade: 8.333 ns (120 MHz) or 7.5 ns (133 MHz)
+if {![info exists ::env(CORE_PERIOD)]} {
+  error "CORE_PERIOD is not set: the clk_core period of the speed grade"
+}
+set core_period $::env(CORE_PERIOD)
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+# setup uncertainty is 3% of the period, rounded up to the picosecond
+set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # clk_tdc, 80 MHz laser sync forwarded by the TDC
@@ -72,7 +77,7 @@ set_input_delay {*}$core 0.0 [get_ports rst_core_n]
 set_input_delay {*}$tdc 0.0 [get_ports rst_tdc_n]
 set_input_delay {*}$bus 0.0 [get_ports presetn]
 # rst_core_n is asserted asynchronously and released through its synchronizer, bounded here to one clk_core period
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # no hold relation for rst_core_n, which is asynchronous to every clock
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_tdc_n is asserted asynchronously and released through its synchronizer, bounded here to one clk_tdc period
@@ -86,19 +91,19 @@ set_false_path -hold -from [get_ports presetn]
 
 # crossings
 # clk_tdc to clk_core is asynchronous and passes only synchronizers and the pixel FIFO, bounded here to the shorter period
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_tdc] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_tdc] -to [get_clocks clk_core]
 # no hold relation between the asynchronous clk_tdc and clk_core
 set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks clk_core]
 # clk_core to clk_tdc is asynchronous and passes only synchronizers and the pixel FIFO, bounded here to the shorter period
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tdc]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_tdc]
 # no hold relation between the asynchronous clk_core and clk_tdc
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tdc]
 # pclk to clk_core is asynchronous and passes only handshake synchronizers and held data, bounded here to the shorter period
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # no hold relation between the asynchronous pclk and clk_core
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 # clk_core to pclk is asynchronous and passes only handshake synchronizers and held data, bounded here to the shorter period
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # no hold relation between the asynchronous clk_core and pclk
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # pclk to clk_tdc is asynchronous and passes only handshake synchronizers and held data, bounded here to the shorter period

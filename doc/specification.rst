@@ -180,9 +180,12 @@ Clocks and timing plan
    * - clock
      - period
      - setup, hold uncertainty
-   * - ``clk_core``
+   * - ``clk_core``, 120 MHz grade
      - 8.333 ns
      - 0.25, 0.05 ns
+   * - ``clk_core``, 133 MHz grade
+     - 7.5 ns
+     - 0.225, 0.05 ns
    * - ``clk_tdc``
      - 12.5 ns
      - 0.375, 0.05 ns
@@ -195,7 +198,33 @@ Clocks and timing plan
 
 Timing uses 5% on-chip variation on cells and nets at slow_1p08V_125C with maximum RC and fast_1p32V_m40C with minimum RC. The typical corner gives power. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0, in ``shift`` mode both are 1.
 
-The critical path is the macro read. Clock to ``A_DOUT`` of a 512-word macro is 6.4 to 6.7 ns at the slow corner, so every macro output goes straight into a register beside the macro. The clk_core macros are clocked early by a scheduled offset. Made of cell delay, an offset is about 1.7 times as long at the slow corner as at the fast one. A target of 0.45 ns would use the whole 150 ps tolerance on the corner spread alone, so the target is 0.25 ns. The tree aims at 0.30 ns at the slow corner, which is about 0.17 ns at the fast corner, and leaves about 70 ps for the spread among the eight macros at the fast corner and 100 ps at the slow corner. The read path gains that 0.30 ns at the slow corner. A macro whose routed offset is beyond the tolerance gets one more buffer at its clock pin in the routed ECO. The registers that drive macro inputs stay on the common arrival, with no logic after them, and each macro's read and input registers are placed in front of its pins.
+The block has two speed grades, which differ only in the ``clk_core`` period. One layout serves both. The flow implements it to 7.5 ns, and the routed database is signed off once for each grade, under the sign-off names ``rics`` (120 MHz) and ``rics_133`` (133 MHz). The functional constraints take the ``clk_core`` period as a variable (``CORE_PERIOD``) and derive from it the setup uncertainty, 3% of the period rounded up to the picosecond, and every bound of one ``clk_core`` period (the release of ``rst_core_n`` and the paths between ``clk_core`` and the other clocks). The two grades therefore cannot drift apart. ``shift`` mode is the same in both.
+
+A two-stage synchronizer into ``clk_core`` has one period to resolve, less the first stage's clock to output (about 0.34 ns), the second stage's setup (about 0.31 ns) and the setup uncertainty (SG4). The synchronizer chains, the FIFO depth and the handshakes are the same in cycles at both grades. The line goal is counted in ``clk_core`` cycles and is at most 33,792 cycles a line in both grades (DR11). A host that scans with at least the pixel dwell in the table below does not fill the ring.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - grade
+     - sign-off name
+     - synchronizer resolution
+     - line goal
+     - pixel dwell
+     - workload run, 33,446 cycles a line
+   * - 120 MHz
+     - ``rics``
+     - 7.4 ns
+     - 281.6 us
+     - 1.1 us
+     - 278.7 us
+   * - 133 MHz
+     - ``rics_133``
+     - 6.6 ns
+     - 253.4 us
+     - 0.99 us
+     - 250.8 us
+
+The critical path is the macro read. Clock to ``A_DOUT`` of a 512-word macro is 6.4 to 6.7 ns at the slow corner, so every macro output goes straight into a register beside the macro. The clk_core macros are clocked early by a scheduled offset. Made of cell delay, an offset is about 1.7 times as long at the slow corner as at the fast one. A target of 0.45 ns would use the whole 150 ps tolerance on the corner spread alone, so the target is 0.25 ns. The target stays 0.25 ns at 7.5 ns, where the read path is tighter. A larger early offset would give the read path more time and lower the hold requirement at the macro inputs, which is the macro's hold time less the offset plus 0.05 ns, but the tolerance leaves no room for a larger corner spread (DR8, SG2). The tree aims at 0.30 ns at the slow corner, which is about 0.17 ns at the fast corner, and leaves about 70 ps for the spread among the eight macros at the fast corner and 100 ps at the slow corner. The read path gains that 0.30 ns at the slow corner. A macro whose routed offset is beyond the tolerance gets one more buffer at its clock pin in the routed ECO. The registers that drive macro inputs stay on the common arrival, with no logic after them, and each macro's read and input registers are placed in front of its pins.
 
 The macros' hold times at the slow corner are large (about 0.95 ns on ``A_DIN``, 0.85 ns on ``A_ADDR``). Every ``A_DIN`` and ``A_ADDR`` pin of the clk_core macros gets one delay cell, sized for the 0.25 ns offset, and every input of the weight table, which has no offset, gets one larger delay cell. These cells count in the hold-buffer budget (8% of standard-cell area).
 
@@ -205,7 +234,7 @@ Three clk_core register loops are timed as groups, by the worst path into each g
 * The lane accumulators are the ``sum`` and ``carry`` registers of every multiply-accumulate, which load their own reduction each cycle and feed the hand-off registers (732 registers).
 * The slot queue is the ring writer's ``queue_slot`` registers (10 registers).
 
-.. list-table:: Loop slack in ``func`` mode, run route-06 (ns)
+.. list-table:: Loop slack in ``func`` mode at 8.333 ns, run route-06 of the 120 MHz release (ns)
    :header-rows: 1
 
    * - loop
@@ -271,7 +300,7 @@ Three clk_core register loops are timed as groups, by the worst path into each g
 
 Scan data pins are left out in ``func`` mode. ``make loop-slack`` writes these figures, and the skew table repeats them.
 
-Every loop keeps the common arrival. The accumulator loop's read side is served by the macro offset, and its hold is small at the fast corner on both sides (+0.155 ns into the group, +0.088 ns out of it at ``A_ADDR``), so an offset either way spends one of them. The lane accumulators have at least 1.6 ns of setup on every side, and their one-cycle loop gains nothing from an offset. The slot queue ended the block's worst setup path in run route-05 (+0.137 ns from ``u_accumulator.mode[0]``), where two minimum-size gates drove long wires at 1.7 and 2.4 ns of slew, just inside the kit's 2.5 ns limit. Placement and the tree stage now repair slew above half the limit, which gives the path +2.697 ns, so an offset has nothing to gain there.
+Every loop keeps the common arrival. The accumulator loop's read side is served by the macro offset, and its hold is small at the fast corner on both sides (+0.155 ns into the group, +0.088 ns out of it at ``A_ADDR``), so an offset either way spends one of them. At 8.333 ns the lane accumulators have at least 1.6 ns of setup on every side, and their one-cycle loop gains nothing from an offset. The slot queue ended the block's worst setup path in run route-05 (+0.137 ns from ``u_accumulator.mode[0]``), where two minimum-size gates drove long wires at 1.7 and 2.4 ns of slew, just inside the kit's 2.5 ns limit. Placement and the tree stage now repair slew above half the limit, which gives the path +2.697 ns, so an offset has nothing to gain there.
 
 The clk_core insertion delay budget is 2.7 ns at the slow corner: about 0.2 ns for the root, 1.2 ns for a buffered trunk on double-width Metal5 along the central channel to the farthest tap, 0.5 ns for a clock gate and 0.6 ns for two buffer levels. One clock gate serves at most 64 flip-flops, so that no gate needs more than two buffer levels (DR15).
 
@@ -290,7 +319,7 @@ The block is a rectangle near 4.5:1. The macros stand in two rows along the long
    * - south
      - photon pins and binner (about 520 um), weight table, ring banks R0, R1, R2
 
-The north row sets the least core width: 250 um of pin window, four 784.48 um macros and one 236.8 um macro with four 20 um channels, 3,705 um (DR7). The binner, pixel FIFO and register file sit at the west end beside the clock, reset, APB and scan pins. The result arbiter sits below the result-stream pins, the correlator lanes in the central channel near the ring banks, and the accumulator pipeline under A0 to A2. Signals route on Metal1 to Metal5. Nothing is drawn on TopMetal2.
+The north row sets the least core width: 250 um of pin window, four 784.48 um macros and one 236.8 um macro with four 20 um channels, 3,705 um (DR7). The outline was fixed at RTL freeze, with the core height then set for 52% starting utilization. The core is 3,850 x 861.84 um and the die 3,870.16 x 882.0 um. The outline no longer follows the netlist, and the floorplan step reports the starting utilization of the current netlist against the 52% target. The binner, pixel FIFO and register file sit at the west end beside the clock, reset, APB and scan pins. The result arbiter sits below the result-stream pins, the correlator lanes in the central channel near the ring banks, and the accumulator pipeline under A0 to A2. Signals route on Metal1 to Metal5. Nothing is drawn on TopMetal2.
 
 Power grid
 ~~~~~~~~~~
@@ -321,7 +350,7 @@ The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 strap
      - 7.56
      - on the row boundaries
 
-The block draws 49.0 mW on the bench workload, 40.8 mA at 1.20 V, spread over 337 rows of 525,900 um in all, or about 78 nA per um of rail. A rail is fed by a via stack wherever it crosses a TopMetal1 strap of its net, every 75.6 um. Each stack has five cuts on each of Via1 to Via4 and two TopVia1 cuts, and carries about 12 uA. Between two stacks a uniformly loaded rail (0.307 ohm per um) drops 0.02 mV. A TopMetal1 strap carries 0.80 mA, 2% of its 33 mA current limit, and drops at most 3.3 mV when fed from one end only.
+At 120 MHz the block draws 49.0 mW on the bench workload, 40.8 mA at 1.20 V, spread over 337 rows of 525,900 um in all, or about 78 nA per um of rail. A rail is fed by a via stack wherever it crosses a TopMetal1 strap of its net, every 75.6 um. Each stack has five cuts on each of Via1 to Via4 and two TopVia1 cuts, and carries about 12 uA. Between two stacks a uniformly loaded rail (0.307 ohm per um) drops 0.02 mV. A TopMetal1 strap carries 0.80 mA, 2% of its 33 mA current limit, and drops at most 3.3 mV when fed from one end only. At 133 MHz the power, and with it each of these currents and drops, rises by at most the clock ratio of 11%.
 
 The Metal5 straps over the rows tie the TopMetal1 straps together along the rows, so a chip grid that reaches only some of the block's pins still feeds every rail. Each Metal5 strap joins each TopMetal1 strap of its net with two TopVia1 cuts. Two cuts need 1.46 um of Metal5 width, and a strap in the middle of a 3.78 um row must keep the wide-metal spacing of 0.24 um to the 0.62 um Metal5 pads of the stacks on both rails, which allows at most 2.68 um. The width of 2.0 um lies between the two, leaves 0.58 um to each pad, and its current limit is 4 mA. The pitch equals the TopMetal1 pitch, so the mesh is square. In the channel, where the accumulator word and the clock trunk run, the 12 straps take 72 of the 1,131 Metal5 tracks (6.4%).
 

@@ -18,8 +18,8 @@ if {$stage eq "final"} {
 set groups {clk_tdc tdc pclk apb}
 set macros [find_macros]
 set early_macros [lmap role $early_roles { [dict get $macros $role] getName }]
-file mkdir $build/reports
-set output [open $build/reports/clock_arrivals_$corner.tsv w]
+file mkdir $build/reports/$grade
+set output [open $build/reports/$grade/clock_arrivals_$corner.tsv w]
 foreach clock {clk_core clk_tdc pclk} {
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]

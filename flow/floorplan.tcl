@@ -10,7 +10,8 @@ read_sdc constraints/func.sdc
 # scan flops go in before the power grid, since scan_replace crashes once the grid exists
 scan_replace
 
-# core width from the north macro row, height from the utilization
+# outline as frozen with the RTL: core width from the north macro row, height from 52% utilization of the
+# release 1.1 netlist; the utilization of this netlist is reported against the 52% target
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -23,17 +24,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $site] ne "NULL"} { set row_height [microns [[$lib findSite $site] getHeight]] }
-}
 set macros [find_macros]
 set macro_height [tcl::mathfunc::max {*}[lmap inst [dict values $macros] { microns [[$inst getMaster] getHeight] }]]
 set least_height [expr {2 * ($macro_height + $halo_pin_edge) + 100}]
-set core_height [expr {max(($cell_area + $macro_area) / $utilization / $core_width, $least_height)}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {$core_height < $least_height} { error "core height $core_height um is below the macro rows' $least_height um" }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+set starting_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+file mkdir $build/reports
+set report [open $build/reports/2_floorplan_utilization.txt w]
+puts $report [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
+puts $report [format "starting utilization %.2f%%, target %.0f%%" $starting_utilization [expr {100 * $utilization}]]
+close $report
+puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" $cell_area $macro_area $core_width $core_height $starting_utilization]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

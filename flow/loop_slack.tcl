@@ -6,8 +6,9 @@ set corner $::env(CORNER)
 load_stage final $corner
 set ::clock_tree_built 1
 set_parasitics
-file mkdir $build/reports
-set spef $build/reports/loop_slack_$corner.spef
+set reports $build/reports/$grade
+file mkdir $reports
+set spef $reports/loop_slack_$corner.spef
 extract_corner $corner $spef
 read_sdc constraints/$mode.sdc
 read_spef $spef
@@ -70,7 +71,6 @@ dict for {group pattern} $loop_groups {
   }
 }
 
-file mkdir $build/reports
-set output [open $build/reports/loop_slack_$corner.tsv w]
+set output [open $reports/loop_slack_$corner.tsv w]
 puts $output [join $rows \n]
 close $output

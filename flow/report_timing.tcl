@@ -11,9 +11,10 @@ set_parasitics
 
 # port budgets pick their reference registers on the wires as routed, so the constraints follow extraction,
 # and the parasitics are read again for the loads that the constraints set
+set reports [expr {$placed ? "$build/reports" : "$build/reports/$grade"}]
+file mkdir $reports
 if {$stage eq "final"} {
-  file mkdir $build/reports
-  set spef $build/reports/${stage}_${mode}_$corner.spef
+  set spef $reports/${stage}_${mode}_$corner.spef
   extract_corner $corner $spef
   read_sdc constraints/$mode.sdc
   read_spef $spef
@@ -32,8 +33,6 @@ if {$placed} {
   }
 }
 
-set reports $build/reports
-file mkdir $reports
 set prefix $reports/${stage}_$mode[expr {$placed ? "" : "_$corner"}]
 
 proc worst_slack_to {clock delay} {

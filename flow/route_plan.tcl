@@ -34,6 +34,36 @@ if {!$routed} {
   }
 }
 
+# worst setup slack at the slow corner by kind of path, from the 3,000 worst endpoints
+proc path_kind {path} {
+  global loop_groups
+  set start [get_property $path startpoint]
+  set end [get_full_name [get_property $path endpoint]]
+  set start_name [get_full_name $start]
+  if {![$start is_top_level_port] && [[[sta::sta_to_db_inst [$start instance]] getMaster] isBlock]} { return macro_read }
+  if {[regexp {^res_} $end]} { return result_outputs }
+  if {[regexp {^u_(core|tdc)_port\.(lines_valid|lines_invalid|windows|photons|pixels)\[} $end]} { return counters }
+  if {[regexp {/A_[A-Z]+} $end]} { return macro_inputs }
+  dict for {group pattern} $loop_groups {
+    if {[regexp $pattern $end]} { return $group }
+  }
+  return other
+}
+if {!$routed} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -corner slow_1p08V_125C -group_path_count 3000 -endpoint_path_count 1] {
+    set clock [get_property $path endpoint_clock]
+    set key "[expr {$clock eq "NULL" ? "none" : [get_full_name $clock]}] [path_kind $path]"
+    if {![dict exists $worst $key] || [get_property $path slack] < [lindex [dict get $worst $key] 0]} {
+      dict set worst $key [list [get_property $path slack] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  foreach key [lsort [dict keys $worst]] {
+    lassign [dict get $worst $key] slack from to
+    note [format "path  %-8s %-18s %8.3f ns  %s -> %s" {*}$key $slack $from $to]
+  }
+}
+
 # routed wire shapes of a net on one layer, as {x0 y0 x1 y1}
 proc wire_boxes {net layer} {
   set boxes {}

@@ -29,6 +29,13 @@ set extraction_spread {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88}
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set threads 8
 
+# speed grades by sign-off name, with the clk_core period of each; the layout is implemented to the faster grade
+set grades {rics 8.333 rics_133 7.5}
+set implementation_grade rics_133
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : $implementation_grade}]
+if {![dict exists $grades $grade]} { error "unknown speed grade $grade" }
+set ::env(CORE_PERIOD) [dict get $grades $grade]
+
 # synthesis keeps to plain logic and reset flops, so scan replacement finds a twin for each
 set synth_dont_use {
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
@@ -38,15 +45,16 @@ set synth_dont_use {
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1
 }
 set resize_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_dfrbp_2}
-# abc's delay target is the clk_core period less what abc cannot see: clock to output 0.42 ns,
-# setup 0.35, uncertainty 0.25, derate 0.4 and about 0.9 of wire and repair buffers
-set synth_delay_target 6.0
+# abc's delay target is the clk_core period of the implemented grade less what abc cannot see: clock to
+# output 0.42 ns, setup 0.35, uncertainty 0.225, derate 0.4 and about 0.9 of wire and repair buffers
+set synth_delay_target 5.2
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set site CoreSite
 set core_width 3850
+set core_height 861.84
 set utilization 0.52
 set core_margin 10.08
 set macro_channel 20

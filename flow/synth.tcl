@@ -24,9 +24,6 @@ opt_clean -purge
 
 set dont_use {}
 foreach cell $synth_dont_use { lappend dont_use -dont_use $cell }
-dfflibmap -liberty $cell_lib {*}$dont_use
-opt
-
 setundef -zero
 set delay_ps [expr {int($synth_delay_target * 1000)}]
 set constraints $build/abc.constr
@@ -34,9 +31,14 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 0.006"
 close $file
-# abc maps without buffers, since the resizer buffers after placement
-abc -liberty $cell_lib {*}$dont_use -D $delay_ps -constr $constraints \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c"
+set abc_script "+strash;dch;map -D $delay_ps -B 0.9;topo;stime -c;upsize -D $delay_ps -c;dnsize -D $delay_ps -c"
+
+# logic is mapped while the flip-flops still have their enables, so that abc cannot fold a late enable into the
+# carry chain of an incrementer; the enable multiplexers that flip-flop mapping adds are mapped after it
+abc -liberty $cell_lib {*}$dont_use -D $delay_ps -constr $constraints -script $abc_script
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+abc -liberty $cell_lib {*}$dont_use -D $delay_ps -constr $constraints -script $abc_script
 
 splitnets
 opt_clean -purge

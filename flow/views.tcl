@@ -12,7 +12,7 @@ set file [open constraints/func.sdc]
 set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell .*\n} $text {} text
-set model_sdc $build/views_model_func_$corner.sdc
+set model_sdc $build/views_model_${grade}_func_$corner.sdc
 set file [open $model_sdc w]
 puts -nonewline $file $text
 close $file
@@ -25,12 +25,12 @@ read_sdc $model_sdc
 read_spef $views/rics_$corner.spef
 
 # the model is of functional mode, which the library says for the integrator
-set liberty $views/rics_$corner.lib
-write_timing_model -library_name rics_$corner -cell_name rics $liberty
+set liberty $views/${grade}_$corner.lib
+write_timing_model -library_name ${grade}_$corner -cell_name rics $liberty
 set file [open $liberty]
 set text [read $file]
 close $file
-set note "functional mode (constraints/func.sdc without port drivers), extracted parasitics, corner $corner"
+set note "functional mode of speed grade $grade, clk_core at $::env(CORE_PERIOD) ns (constraints/func.sdc without port drivers), extracted parasitics, corner $corner"
 if {![regsub {comment\s*: "";} $text "comment : \"$note\";" text]} { error "no comment attribute in $liberty" }
 set file [open $liberty w]
 puts -nonewline $file $text

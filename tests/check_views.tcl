@@ -4,6 +4,7 @@ set views $::env(VIEWS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set reports $::env(REPORTS)
+set grade $::env(GRADE)
 
 # hand-off views only, with the kit's Liberty of the corner; a warning while reading them fails
 proc captured {body} {
@@ -19,7 +20,7 @@ set loading [captured {
   foreach master $macro_masters { read_liberty $sram_views/lib/${master}_$sram_corner.lib }
   read_verilog $views/rics.v
   link_design rics
-  read_sdc $views/rics_${mode}_$corner.sdc
+  read_sdc $views/${grade}_${mode}_$corner.sdc
   read_spef $views/rics_$corner.spef
 }]
 set failures 0
@@ -83,19 +84,19 @@ dict for {clock slacks} $flow {
 
 # the timing model of the corner reads and has the netlist's ports, besides its buses and supplies
 if {$mode eq "func"} {
-  foreach line [regexp -all -inline -line {^(?:Warning|Error).*$} [captured { read_liberty $views/rics_$corner.lib }]] {
-    puts "FAIL rics_$corner.lib: $line"
+  foreach line [regexp -all -inline -line {^(?:Warning|Error).*$} [captured { read_liberty $views/${grade}_$corner.lib }]] {
+    puts "FAIL ${grade}_$corner.lib: $line"
     incr failures
   }
-  set model_pins [lmap pin [get_lib_pins rics_$corner/rics/*] { get_name $pin }]
+  set model_pins [lmap pin [get_lib_pins ${grade}_$corner/rics/*] { get_name $pin }]
   set ports [lmap port [get_ports *] { get_name $port }]
   set missing [lmap port $ports { if {$port in $model_pins} continue; set port }]
   set extra [lmap pin $model_pins { if {$pin in $ports || $pin in {VDD VSS} || [lsearch -glob $ports "$pin\\\[*"] >= 0} continue; set pin }]
   if {[llength $missing] || [llength $extra]} {
-    puts "FAIL rics_$corner.lib: ports missing {$missing}, pins extra {$extra}"
+    puts "FAIL ${grade}_$corner.lib: ports missing {$missing}, pins extra {$extra}"
     incr failures
   }
 }
 
 if {$failures} { exit 1 }
-puts "views match the flow: $mode $corner"
+puts "views match the flow: $grade $mode $corner"

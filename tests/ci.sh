@@ -29,6 +29,8 @@ step place make place
 step table-pins make check-table-pins
 step floorplan-targets make check-floorplan
 step early-placed signoff run signoff/rics.toml --early build/flow/4_place.odb --out build/ci/early_place
+step lock-133 signoff run signoff/rics_133.toml --only lock --out build/ci/lock_133
+step early-placed-133 signoff run signoff/rics_133.toml --early build/flow/4_place.odb --out build/ci/early_place_133
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
