@@ -167,7 +167,7 @@ SIGNOFF_JOBS ?= 8
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff:
 	status=0; \
-	$(MAKE) -k all-flow views || status=1; \
+	$(MAKE) -k all-flow views picture || status=1; \
 	$(MAKE) -k check-views pin-order || status=1; \
 	pids=""; \
 	for grade in $(GRADES); do \
@@ -191,7 +191,7 @@ clean-flow:
 	  $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.spef $(FLOW)/klayout.lyt
 
 # tests
-.PHONY: ci test-model test-units check-table-pins picture-place
+.PHONY: ci test-model test-units check-table-pins picture-place picture
 
 ci:
 	bash tests/ci.sh
@@ -214,3 +214,8 @@ picture-place: $(FLOW)/4_place.odb
 	echo 'source flow/settings.tcl; source flow/lib.tcl; read_views; read_db $<; write_def $(FLOW)/4_place.def' > $(FLOW)/write_def.tcl
 	$(OPENROAD) $(FLOW)/write_def.tcl > $(FLOW)/logs/write_def.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(FLOW)/4_place.def $(FLOW)/4_place.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
+
+# layout pictures of the routed block, full and small
+picture: $(FLOW)/final.odb
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
+	PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)

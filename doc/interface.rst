@@ -17,7 +17,7 @@ Ports
    * - ``clk_core``
      - in
      -
-     - 120 MHz core clock (pixel FIFO read side, ring, correlator, accumulator, result stream)
+     - core clock, 120 MHz or 133 MHz by speed grade (pixel FIFO read side, ring, correlator, accumulator, result stream)
    * - ``clk_tdc``
      - in
      -
@@ -188,7 +188,7 @@ where line y - r is the r-th line closed before y, A and B are the pixels' satur
 
 **Stop.** Clearing ``RUN`` stops acquisition. The binner discards its running pixel and closes the open line as invalid. The open window is abandoned: nothing of it is sent, its sums are cleared, and ``WINDOW_LOST`` is set if it held a closed line, counting the line that the stop closes. A window whose closing frame marker was accepted before the stop is still dumped. Setting ``RUN`` again restarts at the next frame marker.
 
-**Throughput.** The line ring holds the reference line, the 15 lines before it and at most four newer lines. When the correlator falls behind, back-pressure reaches ``ph_ready`` through the pixel FIFO, and no record is lost. With all 16 row lags valid, the correlator takes at most 33,792 ``clk_core`` cycles a line (``LANES`` = 4), which is a sustained pixel dwell of 1.1 us. The testbench measures this at the result stream as the mean interval between line end words while the ring is full.
+**Throughput.** The line ring holds the reference line, the 15 lines before it and at most four newer lines. When the correlator falls behind, back-pressure reaches ``ph_ready`` through the pixel FIFO, and no record is lost. With all 16 row lags valid, the correlator takes at most 33,792 ``clk_core`` cycles a line (``LANES`` = 4), which is a sustained pixel dwell of 1.1 us at 120 MHz and 0.99 us at 133 MHz. The testbench measures this at the result stream as the mean interval between line end words while the ring is full.
 
 Registers
 ---------

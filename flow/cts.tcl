@@ -84,12 +84,15 @@ foreach iterm $sinks {
   $iterm connect $nearest
 }
 
-# a tap with fewer sinks than one leaf cluster gets no tree below it, so its sinks would see the trunk's
-# arrival, about 0.65 ns early at the slow corner; such a tap goes, and its sinks join the nearest other tap
+# every tap's tree must be as deep as the others, which needs more sinks than two buffer levels serve: a tap with
+# fewer than one leaf cluster gets no tree and its sinks see the trunk's arrival, about 0.65 ns early at the slow
+# corner, and one with 32 sinks got a tree one level short, 0.39 ns early; such a tap goes, and its sinks join the
+# nearest other tap
+set tap_least_sinks [expr {$cts_cluster_size * $clock_fanout}]
 foreach tap $taps {
   set net [lindex $tap 0]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-  if {[llength $loads] >= $cts_cluster_size} continue
+  if {[llength $loads] >= $tap_least_sinks} continue
   set taps [lsearch -all -inline -not -exact $taps $tap]
   foreach iterm $loads {
     set x [lindex [center [$iterm getInst]] 0]
@@ -370,7 +373,10 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -slew_margin $repair_slew_margin
-repair_timing -setup -repair_tns 100
+# the 32-bit event counters are ripple incrementers that abc sizes without wire; at 7.5 ns they ended
+# routing 0.013 ns below this estimate, so setup is repaired with that much and more in hand
+set setup_margin 0.15
+repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 # setup repair can merge buffers back into nets above the fanout limit
 repair_design -slew_margin $repair_slew_margin
 repair_timing -hold -hold_margin $hold_margin

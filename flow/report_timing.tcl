@@ -64,3 +64,18 @@ close $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
 check_setup -verbose > $prefix.check_setup.rpt
 report_design_area > $prefix.area.rpt
+
+# worst hold at the address and data pins of each macro type
+if {!$placed} {
+  set output [open $prefix.macro_hold.txt w]
+  puts $output [format "%-34s %-6s %10s" master pins hold_wns]
+  foreach master $macro_masters {
+    foreach pins {A_ADDR A_DIN} {
+      set ends [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name == $master"] -filter "name =~ $pins*"]
+      if {![llength $ends]} { error "no $pins pins on $master" }
+      set path [lindex [find_timing_paths -path_delay min -to $ends -group_path_count 1 -endpoint_path_count 1] 0]
+      puts $output [format "%-34s %-6s %10.3f" $master $pins [get_property $path slack]]
+    }
+  }
+  close $output
+}
