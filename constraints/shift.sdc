@@ -79,3 +79,20 @@ set_false_path -hold -from [get_ports rst_tdc_n]
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports presetn]
 # no hold relation for presetn, which is asynchronous to every clock
 set_false_path -hold -from [get_ports presetn]
+
+# crossings
+# every chain stays within one clock, scan_en selects the scan input of every flip-flop and scan_mode bypasses the
+# reset synchronizers, so a path between two clocks ends at a functional input that shift does not use; such paths
+# keep the 40 ns setup bound
+# no hold relation from clk_tdc to clk_core during shift, which loads no functional input
+set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks clk_core]
+# no hold relation from clk_core to clk_tdc during shift, which loads no functional input
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tdc]
+# no hold relation from pclk to clk_core during shift, which loads no functional input
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+# no hold relation from clk_core to pclk during shift, which loads no functional input
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+# no hold relation from pclk to clk_tdc during shift, which loads no functional input
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_tdc]
+# no hold relation from clk_tdc to pclk during shift, which loads no functional input
+set_false_path -hold -from [get_clocks clk_tdc] -to [get_clocks pclk]
