@@ -169,6 +169,7 @@ signoff:
 	status=0; \
 	$(MAKE) -k all-flow views picture || status=1; \
 	$(MAKE) -k check-views pin-order || status=1; \
+	mkdir -p build/signoff; \
 	pids=""; \
 	for grade in $(GRADES); do \
 	  signoff run signoff/$$grade.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/$$grade $(SIGNOFF_FLAGS) \
