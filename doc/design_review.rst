@@ -116,12 +116,12 @@ The plan was reviewed against the statement of work before any design work. Each
      - One delay cell of the smallest size (about 0.33 ns) on a ring bank's ``A_DIN`` misses slow-corner hold by about 0.10 ns, on all 448 ``A_DIN`` pins of the 512x64 macros, and the largest single cell on a weight-table input leaves +0.006 ns. The hold-buffer estimate assumed one such cell a pin.
      - serious
      - Hold does not depend on the period. Hold repair sizes the delay cells, as it did in run route-09 of release 1.1, where hold was met at both corners. The 133 MHz layout must close hold again at both corners in both modes.
-     - route-NN run record (hold slack at ``A_DIN`` and ``A_ADDR`` of each macro type at both corners)
+     - route-14 run record (hold slack at ``A_DIN`` and ``A_ADDR`` of each macro type at both corners)
    * - SG2
      - A larger macro offset was said to need larger delay cells on the macro inputs. The hold requirement at a macro input is the hold time less the offset plus 0.05 ns, so a larger early offset lowers it (at a ring bank's ``A_DIN`` at the slow corner, 0.787 ns for an offset of 0.30 ns and 0.687 ns for 0.40 ns).
      - minor
      - Only the corner spread limits the offset (DR8). The target stays 0.25 ns at 7.5 ns, with its reason in the specification (Clocks and timing plan).
-     - route-NN skew table of both grades
+     - route-14 skew table of both grades
    * - SG3
      - A path below zero at 7.5 ns had an RTL register as its only remedy, while the RTL and testbench were to stay unchanged.
      - minor

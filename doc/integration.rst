@@ -3,7 +3,7 @@ Integration notes
 
 ``rics`` is Hornstone-RICS, a lifetime-filtered raster image correlation engine, as one flat hard block in IHP SG13G2. It takes photon records from the TDC array on its south edge and sends pixels and correlation sums to the host link on its north edge. It is configured over APB, runs on three mutually asynchronous clocks, and contains nine SRAM macros of the kit. This chapter gives what the chip needs to place, supply, clock, reset, time and test the block. The behaviour at the ports is specified in the interface chapter.
 
-Measured figures are from run |run| (commit |commit|), the sign-off run of release 1.1, on the database that route-09 built.
+Measured figures are from run |run| (commit |commit|), the sign-off run of release 1.2, on the database that route-14 built from an empty build folder at commit e26461a, whose flow is the same.
 
 Outline and pins
 ----------------
@@ -71,7 +71,7 @@ Every signal pin is on the south, north or west edge. The ports are grouped so t
      - Metal3
      - y |west pins|
 
-The north pins lie in the 250 um window west of accumulator A0, and the photon pins in the 520 um window west of the weight table. The pins on Metal2 are 0.2 x 0.72 um and those on Metal3 0.72 x 0.2 um, at a pitch of at least 2.1 um. The full pin orders with the coordinates of every pin are in the chapter *Pin orders*.
+The north pins lie in the 250 um window west of accumulator A0, and the photon pins in the 520 um window west of the weight table. The pins on Metal2 are 0.2 x 0.72 um and those on Metal3 0.72 x 0.2 um, at a pitch of at least 2.1 um. The full pin orders with the coordinates of every pin are in the chapter *Pin orders*. The edges, windows and layers are those of release 1.1, but the order within them is not: the pin placer assigned the photon and west pins anew for the netlist of release 1.2, and 100 of the 175 pins (9 on the south edge, 91 on the west edge) moved. The north pins kept their places.
 
 The abstract obstructs Metal1 to TopMetal1 from x 0 to |core right| um, which holds every shape of the block on those layers, so the chip routes over ``rics`` on TopMetal2 only.
 
@@ -143,6 +143,8 @@ Clocks
 
 The three clocks are mutually asynchronous, and every path between them passes through a synchronizer or the pixel FIFO.
 
+The block comes in two speed grades on one layout, which differ only in the ``clk_core`` period. Grade ``rics`` runs ``clk_core`` at 120 MHz and grade ``rics_133`` at 133 MHz. The layout is implemented to 7.5 ns and signed off at both periods, so the chip may use either. Each grade has its own hand-off constraints and timing models, named after the grade (Hand-off views), and the same netlist, layout and parasitics serve both.
+
 .. list-table:: Clock ports
    :header-rows: 1
    :widths: 12 22 14 20 32
@@ -152,10 +154,15 @@ The three clocks are mutually asynchronous, and every path between them passes t
      - period
      - setup, hold uncertainty
      - input capacitance, slow corner (run |run|)
-   * - ``clk_core``
+   * - ``clk_core``, grade ``rics``
      - chip clock generator
      - 8.333 ns (120 MHz)
      - 0.25, 0.05 ns
+     - |cap clk_core|
+   * - ``clk_core``, grade ``rics_133``
+     - chip clock generator
+     - 7.5 ns (133 MHz)
+     - 0.225, 0.05 ns
      - |cap clk_core|
    * - ``clk_tdc``
      - laser sync forwarded by the TDC
@@ -423,7 +430,7 @@ In each macro ``A_DLY`` is tied high, ``A_REN`` is tied high and the bit mask ``
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final database into ``build/flow/views/``. CORNER is slow_1p08V_125C or fast_1p32V_m40C.
+``make views`` builds the hand-off views from the final database into ``build/flow/views/``. GRADE is ``rics`` (``clk_core`` at 8.333 ns) or ``rics_133`` (7.5 ns), and CORNER is slow_1p08V_125C or fast_1p32V_m40C.
 
 .. list-table::
    :header-rows: 1
@@ -437,16 +444,16 @@ Hand-off views
      - netlist of the routed block, in kit cells and SRAM masters
    * - ``rics.gds``
      - layout of the block, with the kit's cell and SRAM layouts
-   * - ``rics_MODE_CORNER.sdc``
-     - hand-off constraints of each mode (``func``, ``shift``) and corner, generated from the committed constraints with each mean-arrival reference written out as an explicit ``-reference_pin`` to the register nearest the mean at that corner, so that a plain OpenSTA session reads them
-   * - ``rics_CORNER.lib``
-     - timing model written by OpenROAD's ``write_timing_model``, one corner a session, of ``func`` mode
+   * - ``GRADE_MODE_CORNER.sdc``
+     - hand-off constraints of each grade, mode (``func``, ``shift``) and corner, with the grade's ``clk_core`` period written in, generated from the committed constraints with each mean-arrival reference written out as an explicit ``-reference_pin`` to the register nearest the mean at that corner, so that a plain OpenSTA session reads them
+   * - ``GRADE_CORNER.lib``
+     - timing model written by OpenROAD's ``write_timing_model``, one grade and corner a session, of ``func`` mode (library ``GRADE_CORNER``, cell ``rics``)
    * - ``rics_CORNER.spef``
      - parasitics extracted from the routed layout
 
-``make check-views`` times the views and compares their slack with the flow's own reports on the same database.
+``make check-views`` times the views of each grade and compares their slack with the flow's own reports of that grade on the same database.
 
-The Liberty model covers ``func`` mode only. It is written by ``write_timing_model`` in a session of its own for each corner, on the extracted parasitics and the ``func`` constraints without the input drivers, since the tool would otherwise count a driver's delay into every arc. Its clock-tree paths include the block's insertion delay. Shift timing at the chip level uses ``rics.v`` with ``rics_CORNER.spef`` and ``rics_shift_CORNER.sdc``. No views are built for the typical corner. The GDS has no seal ring and no metal fill.
+The Liberty model covers ``func`` mode only. It is written by ``write_timing_model`` in a session of its own for each corner, on the extracted parasitics and the ``func`` constraints without the input drivers, since the tool would otherwise count a driver's delay into every arc. Its clock-tree paths include the block's insertion delay. Shift timing at the chip level uses ``rics.v`` with ``rics_CORNER.spef`` and ``GRADE_shift_CORNER.sdc``, which are the same for both grades. No views are built for the typical corner. The GDS has no seal ring and no metal fill.
 
 What no check covers
 --------------------
@@ -467,8 +474,8 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 
 .. figures of the release run
 
-.. |run| replace:: route-10
-.. |commit| replace:: f928e85
+.. |run| replace:: route-15
+.. |commit| replace:: dda00e4
 
 .. outline, macros and pins
 
@@ -509,39 +516,39 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 
 .. clock arrivals
 
-.. |cap clk_core| replace:: 38.3 fF
-.. |cap clk_tdc| replace:: 97.5 fF
-.. |cap pclk| replace:: 108.8 fF
+.. |cap clk_core| replace:: 38.4 fF
+.. |cap clk_tdc| replace:: 86.6 fF
+.. |cap pclk| replace:: 79.3 fF
 .. |core mean slow| replace:: 1.837
-.. |core min slow| replace:: 1.610
-.. |core max slow| replace:: 2.040
-.. |core mean fast| replace:: 0.838
-.. |core min fast| replace:: 0.747
-.. |core max fast| replace:: 0.931
-.. |macros mean slow| replace:: 1.497
-.. |macros min slow| replace:: 1.442
-.. |macros max slow| replace:: 1.558
-.. |macros mean fast| replace:: 0.661
-.. |macros min fast| replace:: 0.605
-.. |macros max fast| replace:: 0.692
-.. |tdc mean slow| replace:: 0.983
-.. |tdc min slow| replace:: 0.928
-.. |tdc max slow| replace:: 1.008
-.. |tdc mean fast| replace:: 0.436
-.. |tdc min fast| replace:: 0.404
-.. |tdc max fast| replace:: 0.454
-.. |apb mean slow| replace:: 1.082
-.. |apb min slow| replace:: 1.048
-.. |apb max slow| replace:: 1.118
-.. |apb mean fast| replace:: 0.459
-.. |apb min fast| replace:: 0.438
-.. |apb max fast| replace:: 0.477
-.. |offsets slow| replace:: 0.273 to 0.388 ns
-.. |offsets fast| replace:: 0.139 to 0.226 ns
+.. |core min slow| replace:: 1.703
+.. |core max slow| replace:: 2.009
+.. |core mean fast| replace:: 0.852
+.. |core min fast| replace:: 0.755
+.. |core max fast| replace:: 0.936
+.. |macros mean slow| replace:: 1.504
+.. |macros min slow| replace:: 1.448
+.. |macros max slow| replace:: 1.565
+.. |macros mean fast| replace:: 0.683
+.. |macros min fast| replace:: 0.615
+.. |macros max fast| replace:: 0.743
+.. |tdc mean slow| replace:: 0.945
+.. |tdc min slow| replace:: 0.906
+.. |tdc max slow| replace:: 0.972
+.. |tdc mean fast| replace:: 0.421
+.. |tdc min fast| replace:: 0.396
+.. |tdc max fast| replace:: 0.444
+.. |apb mean slow| replace:: 1.040
+.. |apb min slow| replace:: 1.020
+.. |apb max slow| replace:: 1.064
+.. |apb mean fast| replace:: 0.448
+.. |apb min fast| replace:: 0.437
+.. |apb max fast| replace:: 0.462
+.. |offsets slow| replace:: 0.267 to 0.384 ns
+.. |offsets fast| replace:: 0.104 to 0.232 ns
 
 .. timing
 
-.. |shift hold| replace:: +0.057 ns
+.. |shift hold| replace:: +0.018 ns
 
 .. scan chains
 

@@ -6,7 +6,7 @@ The top-level testbench ``rics_tb`` drives ``rics`` at its ports only and judges
 Clocks and resets
 -----------------
 
-``clk_core`` runs at the period given by ``+period_ns`` (8.333 ns in sign-off). ``clk_tdc`` and ``pclk`` run 0.07% to 0.37% away from 12.5 ns and 20 ns, so that no two clocks keep a fixed phase, and every clock starts at a random phase. Both offsets and phases are drawn from the run's seed and name. Every run starts with all three resets low together and releases them at random times between 140 ns and 180 ns. No output is judged before the resets have been released once. The bench can stop ``clk_tdc`` or ``clk_core``, which it does only in the ``table`` run.
+``clk_core`` runs at the period given by ``+period_ns``, which sign-off sets for each speed grade. The bench counts ``clk_core`` cycles, so its checks and its line figure do not depend on the period. ``clk_tdc`` and ``pclk`` run 0.07% to 0.37% away from 12.5 ns and 20 ns, so that no two clocks keep a fixed phase, and every clock starts at a random phase. Both offsets and phases are drawn from the run's seed and name. Every run starts with all three resets low together and releases them at random times between 140 ns and 180 ns. No output is judged before the resets have been released once. The bench can stop ``clk_tdc`` or ``clk_core``, which it does only in the ``table`` run.
 
 Stimulus
 --------
@@ -221,7 +221,7 @@ Three scripts check the hand-off views that ``make views`` writes.
      - what passes
      - seen to fail
    * - ``make check-views`` (``tests/check_views.tcl``)
-     - in a plain OpenSTA session per mode and corner, the netlist, the kit's Liberty, the SPEF and the hand-off constraints of that mode and corner give every clock's worst setup and hold slack within 5 ps of the flow's own reports, with no read warning, no loaded net without parasitics, and each corner's Liberty model loading with the netlist's ports
+     - in a plain OpenSTA session per speed grade, mode and corner, the netlist, the kit's Liberty, the SPEF and the hand-off constraints of that mode and corner give every clock's worst setup and hold slack within 5 ps of the flow's own reports, with no read warning, no loaded net without parasitics, and each grade's Liberty model of each corner loading with the netlist's ports
      - a SPEF with one net removed, a clk_tdc reference pin moved 54 ps later, a Liberty model with a pin renamed or cut short, a missing netlist, and in run route-09 constraints with one reference register for both corners (7 ps at the fast corner)
    * - ``tests/check_abstract.tcl`` (run by ``make check-views``)
      - the LEF abstract has its supply pins on TopMetal1 only, ``res_*`` on the north edge, ``ph_*`` on the south edge and the rest on the west edge on the layers of the floorplan, obstructions on Metal1 to Metal5 and TopMetal1, and nothing on TopMetal2

@@ -130,3 +130,39 @@ Runs
      - 0 (global route)
      - 0 (sign-off deck), 0 router violations
      - 672,279
+   * - route-11
+     - 6465bf6
+     - GDS, own checks (skew table failed, 0.625 ns)
+     - +0.073 at 7.5 ns (+0.881 at 8.333 ns)
+     - 0
+     - +0.025 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations
+     - 679,199
+   * - route-12
+     - 6465bf6 with fb83c34's setup margin
+     - final timing reports, stopped
+     - +0.156 at 7.5 ns (+0.964 at 8.333 ns)
+     - 0
+     - +0.025 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations
+     - not measured
+   * - route-13
+     - fb83c34
+     - GDS, own checks (setup at 7.5 ns missed)
+     - -0.147 at 7.5 ns
+     - -0.252
+     - +0.012 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations
+     - 679,230
+   * - route-14
+     - e26461a, fresh clone, release 1.2
+     - GDS, views and every own check of both grades passed; sign-off did not start (log folder missing)
+     - +0.154 at 7.5 ns (+0.962 at 8.333 ns)
+     - 0
+     - +0.018 (func and shift, fast)
+     - 0 (global route)
+     - 0 router violations
+     - 677,256
