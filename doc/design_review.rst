@@ -126,7 +126,7 @@ The plan was reviewed against the statement of work before any design work. Each
      - A path below zero at 7.5 ns had an RTL register as its only remedy, while the RTL and testbench were to stay unchanged.
      - minor
      - Paths are closed in the layout. An RTL change needs a placed or routed report at 7.5 ns as its reason, changes no latency that the specification fixes, and brings the specification, the model and a new test in a file of its own with it. The testbench of release 1.1 stays as it is and must still pass.
-     - the RTL stays frozen unless a placed or routed report at 7.5 ns shows a path that no layout change closes
+     - runs route-11 to route-14, which closed every path at 7.5 ns in synthesis, the tree stage and the constraints, with the RTL unchanged
    * - SG4
      - The synchronizers into ``clk_core`` were said to resolve in 7.5 ns less a setup time. The first stage's clock to output and the uncertainty also come off, which leaves 6.6 ns.
      - minor

@@ -71,10 +71,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the ports with outputs tied low"
 
-[power]
-mode = "func"
-workload = "test=workload"
-
 # inputs that the specification leaves unread
 [[allow]]
 what = "unread_input"

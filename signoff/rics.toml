@@ -9,3 +9,8 @@ vars = { CORE_PERIOD = "8.333" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# power on the bench workload, whose clk_core runs at the sign-off period of 8.333 ns
+[power]
+mode = "func"
+workload = "test=workload"

@@ -9,3 +9,8 @@ vars = { CORE_PERIOD = "7.5" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# power on the bench workload with clk_core at 7.5 ns; the bench takes the first +period_ns it is given
+[power]
+mode = "func"
+workload = "test=workload +period_ns=7.5"
