@@ -117,23 +117,26 @@ The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and ``VD
 
 The block's GDS holds no TopMetal2 shape, and the abstract has no TopMetal2 obstruction. The chip's grid is expected to reach the block's TopMetal1 pins from TopMetal2 through TopVia2.
 
-The static IR-drop limit of 3% (36 mV at 1.20 V) is shared between the block and the chip, since their drops add. The block keeps 1% (12 mV) of each rail and the chip 2% (24 mV). The block's share is set for a chip grid that reaches each TopMetal1 pin of the block at least once, at any point along it. In that worst case a strap carries its share of the block's current (0.80 mA of 40.8 mA, 51 straps a net) from one end, which drops 3.3 mV along its 858 um at 8.2 ohm. The rails and the Metal5 straps add well under 1 mV (Specification, Floorplan). A chip grid that reaches the pins at every TopMetal2 crossing leaves the block with the drop that sign-off measures, shown below. The block's measured drop was found by sign-off with every TopMetal1 pin shape of each rail held at the supply, at 1.20 V and |power| on the bench workload.
+The static IR-drop limit of 3% (36 mV at 1.20 V) is shared between the block and the chip, since their drops add. The block keeps 1% (12 mV) of each rail and the chip 2% (24 mV). The block's share is set for a chip grid that reaches each TopMetal1 pin of the block at least once, at any point along it. In that worst case a strap carries its share of the block's current (0.80 mA of 40.8 mA, 51 straps a net) from one end, which drops 3.3 mV along its 858 um at 8.2 ohm. The rails and the Metal5 straps add well under 1 mV (Specification, Floorplan). A chip grid that reaches the pins at every TopMetal2 crossing leaves the block with the drop that sign-off measures, shown below. The block's measured drop was found by sign-off with every TopMetal1 pin shape of each rail held at the supply, at 1.20 V, on the bench workload, which draws |power| in grade ``rics`` and |power 133| in grade ``rics_133`` (run |run 133|). The currents above are those of grade ``rics``, and grade ``rics_133`` raises them in proportion to its power.
 
-.. list-table:: Static IR drop (run |run|)
+.. list-table:: Static IR drop
    :header-rows: 1
 
    * - rail
-     - block, measured
+     - grade ``rics``, measured
+     - grade ``rics_133``, measured
      - block share
      - chip share
      - limit
    * - ``VDD``
      - |ir vdd mv| (|ir vdd pct|)
+     - |ir vdd mv 133| (|ir vdd pct 133|)
      - 12 mV (1%)
      - 24 mV (2%)
      - 3%
    * - ``VSS``
      - |ir vss mv| (|ir vss pct|)
+     - |ir vss mv 133| (|ir vss pct 133|)
      - 12 mV (1%)
      - 24 mV (2%)
      - 3%
@@ -508,11 +511,17 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |tm1 straps| replace:: 51
 .. |tm1 first vss| replace:: 27.88
 .. |tm1 y| replace:: 10.71 to 870.03
-.. |power| replace:: 49.4 mW
-.. |ir vdd mv| replace:: 0.98 mV
-.. |ir vss mv| replace:: 0.97 mV
-.. |ir vdd pct| replace:: 0.082%
-.. |ir vss pct| replace:: 0.081%
+.. |power| replace:: 49.3 mW
+.. |ir vdd mv| replace:: 0.94 mV
+.. |ir vss mv| replace:: 1.07 mV
+.. |ir vdd pct| replace:: 0.078%
+.. |ir vss pct| replace:: 0.089%
+.. |run 133| replace:: route-16
+.. |power 133| replace:: 54.1 mW
+.. |ir vdd mv 133| replace:: 1.04 mV
+.. |ir vss mv 133| replace:: 1.19 mV
+.. |ir vdd pct 133| replace:: 0.087%
+.. |ir vss pct 133| replace:: 0.099%
 
 .. clock arrivals
 

@@ -350,7 +350,7 @@ The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 strap
      - 7.56
      - on the row boundaries
 
-At 120 MHz the block draws 49.0 mW on the bench workload, 40.8 mA at 1.20 V, spread over 337 rows of 525,900 um in all, or about 78 nA per um of rail. A rail is fed by a via stack wherever it crosses a TopMetal1 strap of its net, every 75.6 um. Each stack has five cuts on each of Via1 to Via4 and two TopVia1 cuts, and carries about 12 uA. Between two stacks a uniformly loaded rail (0.307 ohm per um) drops 0.02 mV. A TopMetal1 strap carries 0.80 mA, 2% of its 33 mA current limit, and drops at most 3.3 mV when fed from one end only. At 133 MHz the power, and with it each of these currents and drops, rises by at most the clock ratio of 11%.
+At 120 MHz the block draws 49.0 mW on the bench workload (release 1.0), 40.8 mA at 1.20 V, spread over 337 rows of 525,900 um in all, or about 78 nA per um of rail. A rail is fed by a via stack wherever it crosses a TopMetal1 strap of its net, every 75.6 um. Each stack has five cuts on each of Via1 to Via4 and two TopVia1 cuts, and carries about 12 uA. Between two stacks a uniformly loaded rail (0.307 ohm per um) drops 0.02 mV. A TopMetal1 strap carries 0.80 mA, 2% of its 33 mA current limit, and drops at most 3.3 mV when fed from one end only. On the layout of release 1.2 the workload draws 49.3 mW at 120 MHz (run route-15) and 54.1 mW at 133 MHz (run route-16), and the currents and drops above grow in proportion.
 
 The Metal5 straps over the rows tie the TopMetal1 straps together along the rows, so a chip grid that reaches only some of the block's pins still feeds every rail. Each Metal5 strap joins each TopMetal1 strap of its net with two TopVia1 cuts. Two cuts need 1.46 um of Metal5 width, and a strap in the middle of a 3.78 um row must keep the wide-metal spacing of 0.24 um to the 0.62 um Metal5 pads of the stacks on both rails, which allows at most 2.68 um. The width of 2.0 um lies between the two, leaves 0.58 um to each pad, and its current limit is 4 mA. The pitch equals the TopMetal1 pitch, so the mesh is square. In the channel, where the accumulator word and the clock trunk run, the 12 straps take 72 of the 1,131 Metal5 tracks (6.4%).
 

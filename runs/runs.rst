@@ -166,3 +166,21 @@ Runs
      - 0 (global route)
      - 0 router violations
      - 677,256
+   * - route-15
+     - dda00e4, route-14's build folder
+     - views, own checks and both sign-off runs: ``rics`` SIGNOFF PASS, ``rics_133`` failed power and IR (workload at 8.333 ns)
+     - +0.154 at 7.5 ns (+0.962 at 8.333 ns)
+     - 0
+     - +0.018 (func and shift, fast)
+     - 0 (global route)
+     - 0 (sign-off deck), 0 router violations
+     - 677,256
+   * - route-16
+     - 0450467, route-14's build folder
+     - ``signoff run signoff/rics_133.toml`` on route-14's database: SIGNOFF PASS
+     - +0.154 at 7.5 ns
+     - 0
+     - +0.018 (func and shift, fast)
+     - 0 (global route)
+     - 0 (sign-off deck), 0 router violations
+     - 677,256
