@@ -29,7 +29,7 @@ $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.md5
 	TMPDIR=/tmp yosys -c flow/synth.tcl > $(FLOW)/logs/1_synth.log 2>&1
 
 $(FLOW)/stamps/floorplan.md5: $(FLOW)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl constraints/func.sdc $(FLOW_SCRIPTS))
+	$(call stamp,$< flow/floorplan.tcl flow/pins.tcl constraints/func.sdc $(FLOW_SCRIPTS))
 $(FLOW)/2_floorplan.odb: $(FLOW)/stamps/floorplan.md5
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW)/logs/2_floorplan.log 2>&1
 
@@ -159,6 +159,13 @@ check-views:
 # pin tables for the owners of the neighbouring blocks, from the final database and checked against the abstract
 pin-order:
 	$(OPENROAD) tests/pin_order.tcl
+
+# the pin orders of release 1.1, which later layouts keep
+PIN_RELEASE = f928e85
+.PHONY: freeze-pins
+freeze-pins:
+	git show $(PIN_RELEASE):doc/pins.rst | tclsh flow/freeze_pins.tcl > flow/pins.tcl.new
+	mv flow/pins.tcl.new flow/pins.tcl
 
 # the whole sign-off of each grade on the one rebuilt layout, after the project's own checks; the two runs
 # go side by side, each with its own folder, and each records its own rows in runs/signoff.csv

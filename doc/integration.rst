@@ -71,7 +71,7 @@ Every signal pin is on the south, north or west edge. The ports are grouped so t
      - Metal3
      - y |west pins|
 
-The north pins lie in the 250 um window west of accumulator A0, and the photon pins in the 520 um window west of the weight table. The pins on Metal2 are 0.2 x 0.72 um and those on Metal3 0.72 x 0.2 um, at a pitch of at least 2.1 um. The full pin orders with the coordinates of every pin are in the chapter *Pin orders*. The edges, windows and layers are those of release 1.1, but the order within them is not: the pin placer assigned the photon and west pins anew for the netlist of release 1.2, and 100 of the 175 pins (9 on the south edge, 91 on the west edge) moved. The north pins kept their places.
+The north pins lie in the 250 um window west of accumulator A0, and the photon pins in the 520 um window west of the weight table. The pins on Metal2 are 0.2 x 0.72 um and those on Metal3 0.72 x 0.2 um, at a pitch of at least 2.1 um. The full pin orders with the coordinates of every pin are in the chapter *Pin orders*. Every pin is where release 1.1 put it. The floorplan places each pin from the frozen orders of release 1.1 (``flow/pins.tcl``, written by ``make freeze-pins`` from that release's pin table), and ``make pin-order`` fails if the final database differs from them.
 
 The abstract obstructs Metal1 to TopMetal1 from x 0 to |core right| um, which holds every shape of the block on those layers, so the chip routes over ``rics`` on TopMetal2 only.
 

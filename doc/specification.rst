@@ -319,7 +319,7 @@ The block is a rectangle near 4.5:1. The macros stand in two rows along the long
    * - south
      - photon pins and binner (about 520 um), weight table, ring banks R0, R1, R2
 
-The north row sets the least core width: 250 um of pin window, four 784.48 um macros and one 236.8 um macro with four 20 um channels, 3,705 um (DR7). The outline was fixed at RTL freeze, with the core height then set for 52% starting utilization. The core is 3,850 x 861.84 um and the die 3,870.16 x 882.0 um. The outline no longer follows the netlist, and the floorplan step reports the starting utilization of the current netlist against the 52% target. The binner, pixel FIFO and register file sit at the west end beside the clock, reset, APB and scan pins. The result arbiter sits below the result-stream pins, the correlator lanes in the central channel near the ring banks, and the accumulator pipeline under A0 to A2. Signals route on Metal1 to Metal5. Nothing is drawn on TopMetal2.
+The north row sets the least core width: 250 um of pin window, four 784.48 um macros and one 236.8 um macro with four 20 um channels, 3,705 um (DR7). The outline was fixed at RTL freeze, with the core height then set for 52% starting utilization. The core is 3,850 x 861.84 um and the die 3,870.16 x 882.0 um. The outline no longer follows the netlist, and the floorplan step reports the starting utilization of the current netlist against the 52% target. The pins keep the orders of release 1.1, which the floorplan places from a frozen table. The binner, pixel FIFO and register file sit at the west end beside the clock, reset, APB and scan pins. The result arbiter sits below the result-stream pins, the correlator lanes in the central channel near the ring banks, and the accumulator pipeline under A0 to A2. Signals route on Metal1 to Metal5. Nothing is drawn on TopMetal2.
 
 Power grid
 ~~~~~~~~~~

@@ -227,8 +227,8 @@ Three scripts check the hand-off views that ``make views`` writes.
      - the LEF abstract has its supply pins on TopMetal1 only, ``res_*`` on the north edge, ``ph_*`` on the south edge and the rest on the west edge on the layers of the floorplan, obstructions on Metal1 to Metal5 and TopMetal1, and nothing on TopMetal2
      - a copy with ``res_valid`` on Metal4 and a TopMetal2 obstruction
    * - ``make pin-order`` (``tests/pin_order.tcl``)
-     - writes the pin orders from the final database, after every pin's layer and rectangle match the abstract
-     - the same edited abstract (``res_valid`` on Metal2 in the database, Metal4 in the abstract)
+     - writes the pin orders from the final database, after every pin's layer and rectangle match the abstract and the frozen pin orders of release 1.1 (``flow/pins.tcl``)
+     - the same edited abstract (``res_valid`` on Metal2 in the database, Metal4 in the abstract), and the final database of route-14, whose pin placer had moved 100 pins
 
 A reference pin that moves a worst slack by less than 5 ps passes the view check (a pin 3 ps from the mean was not found).
 

@@ -62,10 +62,13 @@ foreach role $early_roles {
 # fanout and slew, then hold in both modes
 # the margin covers the offset buffers above, whose nets have no parasitics until they are routed
 set eco_hold_margin 0.06
+# a routed hold slack under the floor is repaired too, so that the block's views leave the chip's
+# extraction some margin (route-17 first came out at +0.008 ns on a ring bank's A_DIN at the fast corner)
+set eco_hold_floor 0.03
 repair_design -slew_margin $repair_slew_margin
 foreach mode {func shift} {
   read_sdc constraints/$mode.sdc
-  if {[sta::worst_slack_cmd min] < 0 || $offset_buffers} { repair_timing -hold -hold_margin $eco_hold_margin }
+  if {[sta::worst_slack_cmd min] < $eco_hold_floor || $offset_buffers} { repair_timing -hold -hold_margin $eco_hold_margin }
 }
 read_sdc constraints/func.sdc
 report_worst_slack -max -digits 3

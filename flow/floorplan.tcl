@@ -70,13 +70,15 @@ foreach {row start edge orient} [list $north_row $pin_window_north top $north_or
 # no rows under the macros, beside them or in front of their pin edges
 cut_rows -halo_width_x $halo_side -halo_width_y $halo_pin_edge
 
-# pins by edge
-set die_left 0
-set north_end [expr {$core_left + $pin_window_north - $halo_side}]
-set south_end [expr {$core_left + $pin_window_south - $halo_side}]
-set_io_pin_constraint -pin_names [ports_matching $pins_north] -region top:[expr {$core_left}]-$north_end
-set_io_pin_constraint -pin_names [ports_matching $pins_south] -region bottom:[expr {$core_left}]-$south_end
-set_io_pin_constraint -pin_names [ports_matching $pins_west] -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+# pins at the orders of release 1.1, which the TDC and host-link owners keep
+source flow/pins.tcl
+set die [$block getDieArea]
+set size [list [format %.2f [microns [$die dx]]] [format %.2f [microns [$die dy]]]]
+if {$size ne $die_size} { error "die $size um, pin orders for $die_size um" }
+foreach {name layer x y width height} $frozen_pins {
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+set unplaced [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE" ? [continue] : [$bterm getName]} }]
+if {[llength $unplaced]} { error "ports without a frozen pin: $unplaced" }
 
 save_stage 2_floorplan

@@ -6,9 +6,7 @@ read_sdc constraints/func.sdc
 set_parasitics
 set_dont_use $resize_dont_use
 
-# cells first, then the pins beside their loads, then cells again
-global_placement -skip_io -density $place_density
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20 -min_distance 2
+global_placement -density $place_density
 
 # the register on each macro output, and each register that drives one macro input and nothing else, stands
 # in front of its pin and is held there through the second placement, so that neither wire crosses the channel
