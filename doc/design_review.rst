@@ -116,17 +116,17 @@ The plan was reviewed against the statement of work before any design work. Each
      - One delay cell of the smallest size (about 0.33 ns) on a ring bank's ``A_DIN`` misses slow-corner hold by about 0.10 ns, on all 448 ``A_DIN`` pins of the 512x64 macros, and the largest single cell on a weight-table input leaves +0.006 ns. The hold-buffer estimate assumed one such cell a pin.
      - serious
      - Hold does not depend on the period. Hold repair sizes the delay cells, as it did in run route-09 of release 1.1, where hold was met at both corners. The 133 MHz layout must close hold again at both corners in both modes.
-     - route-14 run record (hold slack at ``A_DIN`` and ``A_ADDR`` of each macro type at both corners)
+     - route-18 run record (hold slack at ``A_DIN`` and ``A_ADDR`` of each macro type at both corners)
    * - SG2
      - A larger macro offset was said to need larger delay cells on the macro inputs. The hold requirement at a macro input is the hold time less the offset plus 0.05 ns, so a larger early offset lowers it (at a ring bank's ``A_DIN`` at the slow corner, 0.787 ns for an offset of 0.30 ns and 0.687 ns for 0.40 ns).
      - minor
      - Only the corner spread limits the offset (DR8). The target stays 0.25 ns at 7.5 ns, with its reason in the specification (Clocks and timing plan).
-     - route-14 skew table of both grades
+     - route-18 skew table of both grades
    * - SG3
      - A path below zero at 7.5 ns had an RTL register as its only remedy, while the RTL and testbench were to stay unchanged.
      - minor
      - Paths are closed in the layout. An RTL change needs a placed or routed report at 7.5 ns as its reason, changes no latency that the specification fixes, and brings the specification, the model and a new test in a file of its own with it. The testbench of release 1.1 stays as it is and must still pass.
-     - runs route-11 to route-14, which closed every path at 7.5 ns in synthesis, the tree stage and the constraints, with the RTL unchanged
+     - runs route-11 to route-14, which closed every path at 7.5 ns in synthesis, the tree stage and the constraints, with the RTL unchanged, and release run route-18
    * - SG4
      - The synchronizers into ``clk_core`` were said to resolve in 7.5 ns less a setup time. The first stage's clock to output and the uncertainty also come off, which leaves 6.6 ns.
      - minor

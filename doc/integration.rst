@@ -3,7 +3,7 @@ Integration notes
 
 ``rics`` is Hornstone-RICS, a lifetime-filtered raster image correlation engine, as one flat hard block in IHP SG13G2. It takes photon records from the TDC array on its south edge and sends pixels and correlation sums to the host link on its north edge. It is configured over APB, runs on three mutually asynchronous clocks, and contains nine SRAM macros of the kit. This chapter gives what the chip needs to place, supply, clock, reset, time and test the block. The behaviour at the ports is specified in the interface chapter.
 
-Measured figures are from run |run| (commit |commit|), the sign-off run of release 1.2, on the database that route-14 built from an empty build folder at commit e26461a, whose flow is the same.
+Measured figures are from run |run| (commit |commit|), the release run of release 1.2, which built the block from an empty build folder and signed off both grades on it.
 
 Outline and pins
 ----------------
@@ -473,12 +473,12 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 * A table access while a record is in the binner pipeline, which cannot be timed from the ports, a status event and its write-1-to-clear in the same ``pclk`` cycle, two ``CONTROL`` writes during one transfer, and any ``LANES`` other than the built value (Verification, Not covered).
 * Capture with ``scan_mode`` at 1 and ``scan_en`` at 0, which is not a mode of the constraints. Only ``func`` and ``shift`` are timed.
 * The block's drop with a chip grid that reaches only some of the TopMetal1 pins. Sign-off holds every pin shape at the supply, and the block's 1% share rests on the estimate in Supply.
-* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, and the clearance measured on the database of route-09 is given in its run record.
+* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, so the clearance is the project's own measurement (``make route-plan`` with ``STAGE=final``): 0.69 um to a strap and 0.46 um to a via pad, against the rule's 0.42 um, on route-17's final database, which is byte for byte that of run |run|.
 
 .. figures of the release run
 
-.. |run| replace:: route-15
-.. |commit| replace:: dda00e4
+.. |run| replace:: route-18
+.. |commit| replace:: 55fe5bd
 
 .. outline, macros and pins
 
@@ -511,53 +511,53 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |tm1 straps| replace:: 51
 .. |tm1 first vss| replace:: 27.88
 .. |tm1 y| replace:: 10.71 to 870.03
-.. |power| replace:: 49.3 mW
-.. |ir vdd mv| replace:: 0.94 mV
-.. |ir vss mv| replace:: 1.07 mV
-.. |ir vdd pct| replace:: 0.078%
+.. |power| replace:: 49.2 mW
+.. |ir vdd mv| replace:: 0.96 mV
+.. |ir vss mv| replace:: 1.06 mV
+.. |ir vdd pct| replace:: 0.080%
 .. |ir vss pct| replace:: 0.089%
-.. |run 133| replace:: route-16
-.. |power 133| replace:: 54.1 mW
-.. |ir vdd mv 133| replace:: 1.04 mV
-.. |ir vss mv 133| replace:: 1.19 mV
-.. |ir vdd pct 133| replace:: 0.087%
+.. |run 133| replace:: route-18
+.. |power 133| replace:: 53.9 mW
+.. |ir vdd mv 133| replace:: 1.06 mV
+.. |ir vss mv 133| replace:: 1.18 mV
+.. |ir vdd pct 133| replace:: 0.089%
 .. |ir vss pct 133| replace:: 0.099%
 
 .. clock arrivals
 
-.. |cap clk_core| replace:: 38.4 fF
-.. |cap clk_tdc| replace:: 86.6 fF
-.. |cap pclk| replace:: 79.3 fF
-.. |core mean slow| replace:: 1.837
-.. |core min slow| replace:: 1.703
-.. |core max slow| replace:: 2.009
-.. |core mean fast| replace:: 0.852
+.. |cap clk_core| replace:: 38.3 fF
+.. |cap clk_tdc| replace:: 89.3 fF
+.. |cap pclk| replace:: 79.7 fF
+.. |core mean slow| replace:: 1.845
+.. |core min slow| replace:: 1.672
+.. |core max slow| replace:: 2.056
+.. |core mean fast| replace:: 0.838
 .. |core min fast| replace:: 0.755
-.. |core max fast| replace:: 0.936
-.. |macros mean slow| replace:: 1.504
-.. |macros min slow| replace:: 1.448
-.. |macros max slow| replace:: 1.565
-.. |macros mean fast| replace:: 0.683
-.. |macros min fast| replace:: 0.615
-.. |macros max fast| replace:: 0.743
-.. |tdc mean slow| replace:: 0.945
-.. |tdc min slow| replace:: 0.906
-.. |tdc max slow| replace:: 0.972
-.. |tdc mean fast| replace:: 0.421
-.. |tdc min fast| replace:: 0.396
-.. |tdc max fast| replace:: 0.444
-.. |apb mean slow| replace:: 1.040
-.. |apb min slow| replace:: 1.020
-.. |apb max slow| replace:: 1.064
-.. |apb mean fast| replace:: 0.448
-.. |apb min fast| replace:: 0.437
-.. |apb max fast| replace:: 0.462
-.. |offsets slow| replace:: 0.267 to 0.384 ns
-.. |offsets fast| replace:: 0.104 to 0.232 ns
+.. |core max fast| replace:: 0.938
+.. |macros mean slow| replace:: 1.522
+.. |macros min slow| replace:: 1.472
+.. |macros max slow| replace:: 1.584
+.. |macros mean fast| replace:: 0.668
+.. |macros min fast| replace:: 0.611
+.. |macros max fast| replace:: 0.707
+.. |tdc mean slow| replace:: 0.950
+.. |tdc min slow| replace:: 0.910
+.. |tdc max slow| replace:: 0.998
+.. |tdc mean fast| replace:: 0.423
+.. |tdc min fast| replace:: 0.397
+.. |tdc max fast| replace:: 0.464
+.. |apb mean slow| replace:: 1.034
+.. |apb min slow| replace:: 1.011
+.. |apb max slow| replace:: 1.063
+.. |apb mean fast| replace:: 0.445
+.. |apb min fast| replace:: 0.433
+.. |apb max fast| replace:: 0.460
+.. |offsets slow| replace:: 0.255 to 0.366 ns
+.. |offsets fast| replace:: 0.125 to 0.221 ns
 
 .. timing
 
-.. |shift hold| replace:: +0.018 ns
+.. |shift hold| replace:: +0.047 ns
 
 .. scan chains
 

@@ -184,3 +184,21 @@ Runs
      - 0 (global route)
      - 0 (sign-off deck), 0 router violations
      - 677,256
+   * - route-17
+     - 55fe5bd, working build folder
+     - GDS, views and every own check of both grades; pins at release 1.1's orders, ECO hold floor 0.03 ns
+     - +0.177 at 7.5 ns (+0.985 at 8.333 ns)
+     - 0
+     - +0.047 (shift, fast); +0.008 before the hold floor
+     - 0 (global route)
+     - 0 router violations
+     - 678,936
+   * - route-18
+     - 55fe5bd, fresh clone, release 1.2
+     - ``make signoff`` from an empty build folder: every own check of both grades, ``rics`` and ``rics_133`` SIGNOFF PASS
+     - +0.177 at 7.5 ns (+0.985 at 8.333 ns)
+     - 0
+     - +0.047 (shift, fast)
+     - 0 (global route)
+     - 0 (sign-off deck), 0 router violations
+     - 678,936
