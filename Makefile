@@ -23,6 +23,8 @@ pdn: $(FLOW)/3_pdn.odb
 place: $(FLOW)/4_place.odb reports
 reports: $(FLOW)/reports/4_place_func.txt $(FLOW)/reports/4_place_shift.txt
 
+# the flow's stages; a run that only checks a finished database (FLOW_STAGES=no) leaves them out
+ifneq ($(FLOW_STAGES),no)
 $(FLOW)/stamps/synth.md5: FORCE
 	$(call stamp,$(DESIGN) $(RTL_FILES) flow/synth.tcl flow/settings.tcl)
 $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.md5
@@ -90,6 +92,8 @@ $(FLOW)/final.odb: $(FLOW)/stamps/final.md5
 $(FLOW)/final.gds: $(FLOW)/final.odb flow/gds.sh
 	flow/gds.sh > $(FLOW)/logs/gds.log 2>&1
 
+endif
+
 # speed grades by sign-off name: the layout is implemented to rics_133 (clk_core 7.5 ns) and judged at both
 GRADES := rics rics_133
 CORNERS := slow_1p08V_125C fast_1p32V_m40C
@@ -121,7 +125,7 @@ route-plan: $(FLOW)/6_shift.odb flow/route_plan.tcl
 skew-table: $(FLOW)/final.odb $(LOOP_SLACK)
 	status=0; \
 	for grade in $(GRADES); do \
-	  python3 tests/skew_table.py --build $(FLOW) --grade $$grade --loop-slack --rst doc/skew_table_$$grade.rst || status=1; \
+	  python3 tests/skew_table.py --build $(FLOW) --grade $$grade --loop-slack --rst doc/skew_table_$${grade}$(DOC_SUFFIX).rst || status=1; \
 	done; \
 	exit $$status
 hold-share: $(FLOW)/final.odb
@@ -167,27 +171,44 @@ freeze-pins:
 	git show $(PIN_RELEASE):doc/pins.rst | tclsh flow/freeze_pins.tcl > flow/pins.tcl.new
 	mv flow/pins.tcl.new flow/pins.tcl
 
-# the whole sign-off of each grade on the one rebuilt layout, after the project's own checks; the two runs
-# go side by side, each with its own folder, and each records its own rows in runs/signoff.csv
-SIGNOFF_JOBS ?= 8
+# the whole sign-off: the release layout with its own checks, ECO 1 on it with the same checks, then each grade of
+# both databases side by side, each run in its own folder and recording its own rows in runs/signoff.csv; the
+# time of each part goes to build/signoff/times.txt
+SIGNOFF_JOBS ?= 4
+SIGNOFF_NAMES := $(GRADES) $(addsuffix _eco1,$(GRADES))
 # the command runs even when an own check failed, and make then fails after it
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff:
 	status=0; \
+	mkdir -p build/signoff; \
+	times=build/signoff/times.txt; \
+	: > $$times; \
+	part() { echo "$$1: $$(( ($$(date +%s) - $$2 + 30) / 60 )) min" >> $$times; }; \
+	start=$$(date +%s); \
 	$(MAKE) -k all-flow views picture || status=1; \
 	$(MAKE) -k check-views pin-order || status=1; \
-	mkdir -p build/signoff; \
+	part "release flow, own checks and views" $$start; \
+	start=$$(date +%s); \
+	$(MAKE) eco1-gds || status=1; \
+	part "ECO 1 copy, synthesis, script and GDS" $$start; \
+	start=$$(date +%s); \
+	$(MAKE) -k eco1-views eco1-picture || status=1; \
+	$(MAKE) -k eco1-checks || status=1; \
+	part "ECO 1 own checks and views" $$start; \
+	start=$$(date +%s); \
 	pids=""; \
-	for grade in $(GRADES); do \
-	  signoff run signoff/$$grade.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/$$grade $(SIGNOFF_FLAGS) \
-	    > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	for name in $(SIGNOFF_NAMES); do \
+	  signoff run signoff/$$name.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/$$name $(SIGNOFF_FLAGS) \
+	    > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
 	  sleep 60; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for grade in $(GRADES); do tail -n 3 build/signoff/$$grade.log; done; \
-	case "$(SIGNOFF_FLAGS)" in *--record*) for grade in $(GRADES); do \
-	  grep -q "^$$grade,period_ns," runs/signoff.csv || { echo "runs/signoff.csv has no rows of $$grade"; status=1; }; \
+	part "four sign-off runs side by side" $$start; \
+	for name in $(SIGNOFF_NAMES); do tail -n 3 build/signoff/$$name.log; done; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) for name in $(SIGNOFF_NAMES); do \
+	  grep -q "^$$name,period_ns," runs/signoff.csv || { echo "runs/signoff.csv has no rows of $$name"; status=1; }; \
 	done;; esac; \
+	cat $$times; \
 	if [ $$status -ne 0 ]; then echo "make signoff: an own check or a sign-off run failed"; fi; \
 	exit $$status
 
@@ -227,3 +248,8 @@ picture-place: $(FLOW)/4_place.odb
 picture: $(FLOW)/final.odb
 	$(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 	PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
+
+# ECO 1 on the routed release database; a run that only checks a finished database leaves it out
+ifneq ($(FLOW_STAGES),no)
+include eco/eco1/eco1.mk
+endif

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, and a review of the 133 MHz speed grade added SG1 to SG4. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
+The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, a review of the 133 MHz speed grade added SG1 to SG4, and a review of ECO 1 (the detector mask of release 1.3) added E1 to E5. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,28 @@ The plan was reviewed against the statement of work before any design work. Each
      - minor
      - The resolution window is stated for each grade. The synchronizer chains, the FIFO depth and the handshakes are unchanged in cycles.
      - specification (Clocks and timing plan, Speed grades)
+   * - E1
+     - The released database is filled. New cells need fillers removed, and the dead gates are start cells, while the frozen placement allows no start cell to be moved or removed. A full refill would also rename the fillers around the change.
+     - serious
+     - The ECO script takes for each new cell a free span of filler cells or of a dead gate's site beside its target, removes only the fillers under it, and fills only the freed gaps again under the prefix ``eco1_fill_``. The removed gates are listed in ``frozen.except`` with their reason. Sign-off's placement comparison does not count fill cells, and a filler name in ``frozen.except`` fails as matching no change, so the replaced fillers are listed in the ECO's report instead.
+     - runs route-19 and route-20 (``frozen``, ``placement``, ``drc``, goals ``cells_moved`` and ``cells_removed``)
+   * - E2
+     - A leaf clock net built in clusters of 8 gets the new flip-flops as its 9th and 10th sinks, and likewise a buffered reset net. Only setup and hold were repaired, so the electrical check fails, and a leaf buffer fails the frozen clock tree.
+     - serious
+     - Each new flip-flop joins a leaf of its clock with fewer than 8 sinks beside it, and a reset net with room. Where none is within 60 um, a buffer of the neighbouring kind is added on the nearest branch with room and listed in ``frozen.except`` (the clk_tdc leaf). Fanout, slew and capacitance are checked on every touched net before routing, and a net over the fanout limit gets a buffer for its new loads.
+     - runs route-19 and route-20 (``electrical``, ``frozen``, skew tables, ECO report)
+   * - E3
+     - The release testbench writes 0xFFFF_FFFE to ``CONTROL`` and expects 0x0000_3F02, and fails when ``INFO[31:4]`` is not 0. Software of release 1.2 that writes ones to reserved bits also sees a change.
+     - serious
+     - The patch changes exactly those expectations in the patched copy of the release testbench (0x0000_3F0E, ``REVISION`` 1). The interface states that release 1.2 software is unaffected when it writes the reserved bits as 0.
+     - every run of the release testbench on the patched RTL (``bench`` and ``gatesim`` of ``rics_eco1``), mask bench ``registers``
+   * - E4
+     - A mask change while ``RUN`` is 1 reaches ``clk_tdc`` after a synchronizer delay, so photons of the pixel in progress are binned or not by chance.
+     - minor
+     - The mask is meant to be changed while ``RUN`` is 0. The interface states the outcome of a change while ``RUN`` is 1 (Ordering rules).
+     - mask bench ``running``, model test ``test_detector_mask``
+   * - E5
+     - Copying whole fan-in cones copies the APB read multiplexer for ``apb_prdata`` bits 2 to 4 and rewires every register's bits 2 to 4, several times the estimated 20 to 40 cells.
+     - minor
+     - The netlists are compared by random simulation of every net, with the registers as leaves, and only gates whose function has no equal in the released layout are copied, cut at equal nets. The ECO's own targets come from a trial run of the script.
+     - run route-19 (30 gates and 6 flip-flops copied, 13 gates removed), goals of ``rics_eco1`` and ``rics_133_eco1``

@@ -119,6 +119,8 @@ One record is accepted per ``clk_tdc`` cycle at most. While ``ph_valid`` is high
 
 The binner keeps a running pixel: a photon count and two filtered sums, A and B. A photon adds 1 to the count, and the weights ``wa`` and ``wb`` of its table entry {detector, bin} to A and B. The running count is 21 bits wide and the sums are signed 32 bits wide, so a pixel holds at most 1,048,576 (2\ :sup:`20`) photons without loss. A photon that arrives when the count is already 2\ :sup:`20` is not added, and sets the sticky status bit ``PHOTON_OVERFLOW``.
 
+``DETECTOR_MASK`` keeps the photons of one or both detectors out of the pixel. A photon whose detector bit selects a masked detector is accepted as usual and counted in ``PHOTONS``, but adds nothing to the running pixel. It changes neither the count nor A and B, and it never sets ``PHOTON_OVERFLOW``, even when the count is at 2\ :sup:`20`. Markers and ``PIXELS`` are not affected, so with both detectors masked every pixel closes with count 0 and A = B = 0. The mask is judged when the photon is accepted.
+
 A pixel marker closes the running pixel. The pixel's count is the running count saturated to 255, and its A and B are the running sums saturated to the range -2048 to 2047. The result does not depend on the order of the photons. The running pixel then starts again from zero.
 
 A line marker closes the current line and a frame marker closes the current frame. Both discard the running pixel, so photons after the last pixel marker of a line are lost. A frame marker also closes an open line, as invalid. A line is open when it has received at least one pixel since the last line marker, frame marker or stop.
@@ -208,7 +210,7 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
      - ``CONTROL``
      - rw
      - local
-     - 0x0000_0000. [0] ``RUN``, [1] ``PIXEL_OUT``, [13:8] ``FRAMES_MINUS_ONE``
+     - 0x0000_0000. [0] ``RUN``, [1] ``PIXEL_OUT``, [3:2] ``DETECTOR_MASK`` (bit 2 masks detector 0, bit 3 masks detector 1), [13:8] ``FRAMES_MINUS_ONE``
    * - 0x004
      - ``STATUS``
      - r, w1c
@@ -218,12 +220,12 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
      - ``INFO``
      - r
      - local
-     - [3:0] ``LANES``
+     - [3:0] ``LANES``, [7:4] ``REVISION`` (reads 1)
    * - 0x010
      - ``PHOTONS``
      - r
      - tdc
-     - records of kind photon accepted while running, including those dropped at the count limit, 32-bit wrapping count
+     - records of kind photon accepted while running, including those dropped at the count limit and those of a masked detector, 32-bit wrapping count
    * - 0x014
      - ``PIXELS``
      - r
@@ -252,9 +254,11 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
 
 Counters are reset by the reset of their own domain.
 
+**Release 1.2 software.** Bits 3:2 of ``CONTROL`` and bits 7:4 of ``INFO`` were reserved in release 1.2. Software written for release 1.2 sees no change as long as it writes bits 3:2 of ``CONTROL`` as 0. ``REVISION`` reads 0 in release 1.2 and 1 in release 1.3.
+
 **Live status bits.** ``TDC_RESET`` and ``CORE_RESET`` show the other domains' resets as seen in ``pclk`` through synchronizers. ``TDC_BLOCKED`` and ``CORE_BLOCKED`` show a handshake held by an access that timed out. ``CONFIG_BUSY`` is set while a configuration transfer to either domain is in progress.
 
-**Configuration transfer.** A write of ``CONTROL`` takes effect in ``pclk`` at once, and is sent to ``clk_tdc`` and ``clk_core`` by a request and acknowledge handshake with held data. The held data change only when a request starts. A write during a transfer is sent when that transfer ends, as the newest value. The whole of ``CONTROL`` is sent again whenever ``presetn``, ``rst_tdc_n`` or ``rst_core_n`` is released. Each domain applies the value when its handshake receives it: ``RUN`` in ``clk_tdc``, ``FRAMES_MINUS_ONE`` and ``PIXEL_OUT`` in ``clk_core``. A change of ``FRAMES_MINUS_ONE`` applies from the next window that opens.
+**Configuration transfer.** A write of ``CONTROL`` takes effect in ``pclk`` at once, and is sent to ``clk_tdc`` and ``clk_core`` by a request and acknowledge handshake with held data. The held data change only when a request starts. A write during a transfer is sent when that transfer ends, as the newest value. The whole of ``CONTROL`` is sent again whenever ``presetn``, ``rst_tdc_n`` or ``rst_core_n`` is released. Each domain applies the value when its handshake receives it: ``RUN`` and ``DETECTOR_MASK`` in ``clk_tdc``, ``FRAMES_MINUS_ONE`` and ``PIXEL_OUT`` in ``clk_core``. The mask therefore always reaches ``clk_tdc`` in the same transfer as ``RUN``. A change of ``FRAMES_MINUS_ONE`` applies from the next window that opens.
 
 **Domain accesses.** An access to a tdc or core register starts a request to that domain and ends when the domain acknowledges it.
 
@@ -291,11 +295,11 @@ Each reset is asserted asynchronously and released through a reset synchronizer 
    * - reset
      - effect
    * - ``rst_tdc_n``
-     - Binner pipeline and running pixel cleared, ``ph_ready`` low, photon and pixel counters cleared. The table keeps its contents. ``clk_core`` flushes the pixel FIFO with ``clk_tdc`` after the release, then closes its open line as invalid and abandons the open window (``WINDOW_LOST`` if it held a line). Sums of lines already closed are discarded with the window. Correlation restarts at the next frame marker. ``pclk`` sends ``CONTROL`` again after the release.
+     - Binner pipeline and running pixel cleared, ``ph_ready`` low, photon and pixel counters cleared. The table keeps its contents. ``clk_core`` flushes the pixel FIFO with ``clk_tdc`` after the release, then closes its open line as invalid and abandons the open window (``WINDOW_LOST`` if it held a line). Sums of lines already closed are discarded with the window. Correlation restarts at the next frame marker. The applied ``DETECTOR_MASK`` is cleared with the rest of the domain, and ``RUN`` with it, so no record is binned under the cleared mask. ``pclk`` sends the whole of ``CONTROL`` again after the release, and the mask returns in the same transfer as ``RUN``.
    * - ``rst_core_n``
-     - Line ring, correlator, accumulator and result stream cleared. ``res_valid`` falls at once, so a dump in progress is cut. ``ph_ready`` falls within four ``clk_tdc`` cycles, and records accepted before it falls are discarded with the FIFO, which is flushed after the release. After the release the accumulator writes zero to all 512 lags (512 cycles) before any sum is added. ``pclk`` sets ``WINDOW_LOST`` if ``RUN`` is 1, and sends ``CONTROL`` again.
+     - Line ring, correlator, accumulator and result stream cleared. ``res_valid`` falls at once, so a dump in progress is cut. ``ph_ready`` falls within four ``clk_tdc`` cycles, and records accepted before it falls are discarded with the FIFO, which is flushed after the release. After the release the accumulator writes zero to all 512 lags (512 cycles) before any sum is added. ``pclk`` sets ``WINDOW_LOST`` if ``RUN`` is 1, and sends ``CONTROL`` again. The mask applied in ``clk_tdc`` stays as it is, and the resent ``CONTROL`` carries the same value.
    * - ``presetn``
-     - ``CONTROL``, ``STATUS`` and the handshakes' ``pclk`` sides cleared. ``apb_pready`` is low during the reset. After the release ``CONTROL`` (now 0, so ``RUN`` is 0) is sent to both domains, which then stop.
+     - ``CONTROL``, ``STATUS`` and the handshakes' ``pclk`` sides cleared, which clears ``DETECTOR_MASK``. ``apb_pready`` is low during the reset. After the release ``CONTROL`` (now 0, so ``RUN`` is 0 and no detector is masked) is sent to both domains, which then stop. Until that transfer arrives, ``clk_tdc`` keeps its ``RUN`` and mask.
 
 **Minimum length.** Each reset must be held low for at least 100 ns while all three clocks run, which is five ``pclk``, eight ``clk_tdc`` and twelve ``clk_core`` cycles. This covers the two-stage synchronizers through which the other domains must see it. The pixel FIFO's pointers are reset asynchronously only when ``rst_tdc_n`` and ``rst_core_n`` are low together, at power-up.
 
@@ -320,6 +324,8 @@ Where two requests can meet on one address or resource, the outcome is as follow
      - taken in turn, one lag (five words) or one pixel stream word at a time; the order between the two is otherwise free
    * - ``CONTROL`` write and a running window
      - ``RUN`` and ``PIXEL_OUT`` act when the domain receives them; ``FRAMES_MINUS_ONE`` acts from the next window
+   * - ``DETECTOR_MASK`` change while ``RUN`` is 1
+     - the mask is meant to be changed while ``RUN`` is 0. A change while ``RUN`` is 1 reaches ``clk_tdc`` at an edge that the asynchronous clocks leave open. Every pixel closed before the write matches the old mask, and every pixel opened after ``CONFIG_BUSY`` falls matches the new one. In the pixel in progress, the photons accepted before that edge follow the old mask and the rest follow the new one. When the write only sets mask bits or only clears them, that pixel's count lies between its values under the old and the new mask, and so do A and B if the weights of the photons that the change affects all have one sign
    * - two ``CONTROL`` writes during one transfer
      - only the last one is sent next; the domains may never see the one between
    * - status event and write-1-to-clear in one ``pclk`` cycle

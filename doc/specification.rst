@@ -1,7 +1,7 @@
 Specification
 =============
 
-Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope. Photon records from the TDC are binned into pixels through a lifetime-filter table. Every pixel is sent to the host and written into a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums. After a window of 1 to 64 frames the sums are streamed to the host. The block is one flat level, ``rics``, in IHP SG13G2, with three asynchronous clocks and nine SRAM macros. The behaviour at the ports and registers is specified in the interface chapter.
+Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope. Photon records from the TDC are binned into pixels through a lifetime-filter table. Every pixel is sent to the host and written into a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums. After a window of 1 to 64 frames the sums are streamed to the host. The block is one flat level, ``rics``, in IHP SG13G2, with three asynchronous clocks and nine SRAM macros. The behaviour at the ports and registers is specified in the interface chapter. This chapter describes release 1.3, the routed layout of release 1.2 with ECO 1 applied (ECO 1).
 
 Units
 -----
@@ -17,7 +17,7 @@ Units
    * - binner
      - ``binner``
      - ``clk_tdc``
-     - input register, table lookup, pixel sums, marker handling, stop insertion
+     - input register, detector mask, table lookup, pixel sums, marker handling, stop insertion
    * - weight table
      - ``sram_1p`` (32 bits)
      - ``clk_tdc``
@@ -53,7 +53,7 @@ Units
    * - domain ports
      - ``tdc_port``, ``core_port``
      - own
-     - receiving ends of the handshakes, counters, event senders
+     - receiving ends of the handshakes, applied ``RUN`` and detector mask (``tdc_port``), counters, event senders
 
 ``core_engine`` groups the ``clk_core`` datapath (ring writer, line ring, correlator, accumulator). Wrappers hold every kit cell and macro: ``sram_1p`` (SRAM), ``clock_gate`` (sg13g2_slgcp_1), ``bit_sync`` (two-stage synchronizer) and ``reset_sync`` (reset synchronizer). No other module instantiates a kit cell.
 
@@ -75,6 +75,8 @@ The binner's pipeline has four stages:
 A photon therefore reaches its pixel sums three cycles after acceptance. Markers travel in the same stages. The running count is 21 bits and saturates at 2\ :sup:`20`. The running sums are signed 32 bits, so 2\ :sup:`20` photons of weight -2048 to 2047 cannot wrap. Saturation to the 8-bit count and 12-bit components happens once, at pixel close (DR9).
 
 ``ph_ready`` is high only when the FIFO has room for every marker that could be in the four stages, judged from the write side's synchronized read pointer. When the ``clk_tdc`` copy of ``RUN`` falls, ``ph_ready`` is held low for one cycle and a stop enters the pipeline in that cycle, so the stop follows every record accepted before it.
+
+The detector mask is applied at acceptance. A 2:1 select on ``ph_data[8]`` picks the mask bit of the photon's detector from ``u_tdc_port.detector_mask``, and a set bit gates the photon out of ``stage1_photon`` and out of the table enable register. The photon still raises ``photon_accepted``, so ``PHOTONS`` counts it, but it reads no table entry and never reaches the sum update. It therefore cannot add to the count or set ``PHOTON_OVERFLOW``. The table address register still loads from a masked photon, which is harmless with the enable low. Markers are never masked.
 
 The table macro's pins (address, data, enable, write) are driven by registers without asynchronous reset. An asynchronous ``rst_tdc_n`` then cannot change a macro pin inside the macro's setup and hold window, and the table keeps its contents through a reset in mid-traffic. The registers' next state is held idle while the domain is in reset. APB table accesses use the same pin registers while the binner is stopped and empty.
 
@@ -142,6 +144,8 @@ Register file and handshakes
 
 The register file holds ``CONTROL``, ``STATUS`` and ``INFO`` in ``pclk``. Each other domain has two four-phase handshakes with held data, one for configuration and one for domain accesses, and the domains report events (``PHOTON_OVERFLOW``, ``LINE_LONG``, ``WINDOW_LOST``) by a four-phase handshake each. A four-phase handshake returns to idle whichever end is reset, because a reset end drops its level and the other end follows it.
 
+``DETECTOR_MASK`` is ``CONTROL[3:2]``. The ``clk_tdc`` configuration handshake carries it in the held-data register ``tdc_config_detector_mask``, which loads together with ``tdc_config_run`` when a request starts. ``tdc_port`` applies both on receipt, so the mask and ``RUN`` always reach ``clk_tdc`` in one transfer, including the transfer that follows the release of any reset. ``INFO[7:4]`` is the constant ``REVISION``, which is 1.
+
 .. list-table:: Reset and clock crossings
    :header-rows: 1
    :widths: 30 20 50
@@ -164,6 +168,9 @@ The register file holds ``CONTROL``, ``STATUS`` and ``INFO`` in ``pclk``. Each o
    * - configuration request, acknowledge
      - pclk to tdc and core, back
      - bit synchronizers, held data sampled after the request is seen
+   * - configuration held data (``tdc_config_run``, ``tdc_config_detector_mask``, ``core_config_pixel_out``, ``core_config_frames_minus_one``)
+     - pclk to tdc and core
+     - held data, changed only when a request starts and loaded in the domain on the synchronized request
    * - access request, acknowledge
      - pclk to tdc and core, back
      - bit synchronizers, held address and data, held read data
@@ -197,6 +204,8 @@ Clocks and timing plan
      - 1.2, 0.05 ns
 
 Timing uses 5% on-chip variation on cells and nets at slow_1p08V_125C with maximum RC and fast_1p32V_m40C with minimum RC. The typical corner gives power. In ``func`` mode ``scan_en`` and ``scan_mode`` are 0, in ``shift`` mode both are 1.
+
+The detector mask adds one ``clk_tdc`` input path, from ``ph_data[8]`` through the mask select and gate into ``stage1_photon`` and the table enable register. It keeps the photon port's 5.0 ns input delay in the 12.5 ns period, with no exception of its own.
 
 The block has two speed grades, which differ only in the ``clk_core`` period. One layout serves both. The flow implements it to 7.5 ns, and the routed database is signed off once for each grade, under the sign-off names ``rics`` (120 MHz) and ``rics_133`` (133 MHz). The functional constraints take the ``clk_core`` period as a variable (``CORE_PERIOD``) and derive from it the setup uncertainty, 3% of the period rounded up to the picosecond, and every bound of one ``clk_core`` period (the release of ``rst_core_n`` and the paths between ``clk_core`` and the other clocks). The two grades therefore cannot drift apart. ``shift`` mode is the same in both.
 
@@ -356,4 +365,7 @@ The Metal5 straps over the rows tie the TopMetal1 straps together along the rows
 
 Each strap sits in the middle of a row, between two rails. The grid generator makes no via between a rail and a Metal5 strap that runs along it, and it drops a rail's stack to TopMetal1 wherever a Metal5 strap of either net lies in its path, even one of its own net. A strap over a rail therefore leaves that rail unconnected, and the generator stops with PDN-0178 (one remaining channel around each strap) and PDN-0179. With the straps between the rails, every rail keeps all its stacks. The strap pairs are placed from the rows and the macro rows by query, with the channel's centre line, where the trunk buffers stand, midway between two pairs. The router can still lay a trunk segment on another Metal5 track, and the clearance between the trunk's wires and the straps, at least the trunk's 0.42 um spacing, is measured by ``make route-plan`` on the routed database.
 
+ECO 1
+-----
 
+ECO 1 adds the detector mask (Binner, Register file and handshakes) to the routed layout of release 1.2. The RTL, model and tests of release 1.2 stay as they are, and the ECO's changes to them are applied to a copy.

@@ -1,13 +1,4 @@
-design = "design.json"
 patience = 4
-
-[vars]
-flow = "build/flow"
-
-[files]
-synth = "$flow/1_synth.v"
-odb = "$flow/final.odb"
-gds = "$flow/final.gds"
 
 # the kit's own views: the flow platform's copy of the 512x64 Liberty gives A_DOUT a max_capacitance of 6.4e-14 pF
 [[macro]]

@@ -1,4 +1,13 @@
 include = ["signoff/rics_133.limits.toml", "signoff/block.toml"]
+design = "design.json"
+
+[vars]
+flow = "build/flow"
+
+[files]
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # clk_core at the 133 MHz speed grade
 [[mode]]
