@@ -39,6 +39,7 @@ $(ECO1_FLOW)/stamps/eco.md5: $(FLOW)/final.odb $(ECO1_FLOW)/1_synth.v FORCE
 	@md5sum $(FLOW)/final.odb $(FLOW)/final.v $(ECO1_FLOW)/1_synth.v eco/eco1/*.py eco/eco1/eco1.tcl flow/extract.tcl $(FLOW_SCRIPTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(ECO1_FLOW)/final.odb: $(ECO1_FLOW)/stamps/eco.md5
+	mkdir -p $(ECO1_FLOW)/reports
 	cp $(FLOW)/final.odb $(ECO1_FLOW)/0_release.odb
 	STAGE=0_release FLOW_BUILD=$(ECO1_FLOW) $(OPENROAD) flow/extract.tcl > $(ECO1_FLOW)/logs/0_release_extract.log 2>&1
 	python3 eco/eco1/compare_netlists.py --liberty $(ECO1_LIBERTY) --released $(FLOW)/final.v --patched $(ECO1_FLOW)/1_synth.v \
