@@ -232,9 +232,88 @@ Three scripts check the hand-off views that ``make views`` writes.
 
 A reference pin that moves a worst slack by less than 5 ps passes the view check (a pin 3 ps from the mean was not found).
 
+ECO 1, the detector mask
+------------------------
+
+Release 1.3 is ECO 1 on the layout of release 1.2. Its RTL, model and tests are a patch (``eco/eco1/eco1.patch``) that ``make eco1-copy`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` in ``build/eco1/``. The sign-off configurations ``rics_eco1`` and ``rics_133_eco1`` judge that copy.
+
+The release testbench runs unchanged on the patched RTL except for its register-map expectations (E3). The patched copy expects ``CONTROL`` to read 0x0000_3F0E after a write of 0xFFFF_FFFE, since bits 3:2 now hold ``DETECTOR_MASK``, and ``INFO[7:4]`` to read 1. Every other write of ``CONTROL`` in the bench has bits 3:2 at 0, and the mask resets to 0, so every other check runs as in release 1.2.
+
+The mask has a testbench of its own, ``rics_mask_tb`` (``tb/rics_mask_tb.sv`` in the patched copy), written from the interface chapter. Each run is a program of port operations with the expected words, written by ``python3 -m model.make_mask_vectors`` from the reference model into ``tb/mask_vectors/``. Every pixel, line end and frame end word is compared with the model, ``PHOTONS`` and ``PIXELS`` are checked as rises since a snapshot, and every run also checks ``INFO`` (``REVISION`` 1) and ``CONTROL`` after reset. Table reads are counted at the weight table's enable (``A_MEN``) by a checker that a ``bind`` puts into the macro's module, which is the same in the RTL and the netlist, through a package variable that the bench reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - what it checks
+   * - ``detector0``, ``detector1``, ``both``
+     - each mask on traffic of both detectors with frames and lines, pixels past count saturation and a line cut by a frame marker; with both masked every pixel is count 0 and A = B = 0; ``PHOTONS`` counts masked photons, ``PIXELS`` is unchanged, no ``PHOTON_OVERFLOW``, ``CONTROL`` reads the mask back
+   * - ``table_enable``
+     - an APB table read is one enabled cycle; for each mask, one read per unmasked photon and none per masked one, with pixels of one detector and of alternating detectors; no read while stopped
+   * - ``stopped``
+     - the mask written while ``RUN`` is 0 (records discarded, nothing counted or read), then acquisition with it, for masks 1, 2, 3, 0 and 2
+   * - ``running``
+     - eight one-bit mask changes while ``RUN`` is 1, each written while a pixel's photons arrive (E4); pixels closed before the write match the old mask, pixels opened after ``CONFIG_BUSY`` falls match the new one, and the pixel in progress equals the model's result for some photon at which the new mask takes over, which also puts it between its values under the two masks
+   * - ``reset_tdc``, ``reset_core``
+     - ten resets each at the minimum length, in mid-traffic with a mask set and on even points a ``CONTROL`` write in flight, each followed by an access in the first cycle after the release; after recovery the engine matches the model with the newest mask, with no new write of ``CONTROL``
+   * - ``reset_apb``
+     - the same with ``presetn``: ``CONTROL`` reads 0 in the first cycle, ``clk_tdc`` keeps ``RUN`` and the mask until ``CONTROL`` = 0 reaches it (photons counted, masked ones not read), and photons of both detectors count after a restart
+   * - ``registers``
+     - ``CONTROL`` bits 3:2 read back with reserved bits set, then acquisition after a write of 0xFFFF_FFF7 (detector 0 masked)
+   * - ``count_limit``
+     - 2\ :sup:`20` photons of detector 0 in one pixel, then 600 masked photons past the limit, which are counted, read nothing and set no ``PHOTON_OVERFLOW``, then one more photon of detector 0, which sets it. The run takes about 15 s (13.1 ms simulated), more than four times all the other runs, so it is not in the sign-off list and is run by ``make eco1-count-limit``
+
+The runs of the mask bench take about 2.2 s together. The sign-off configurations list them as an extra bench, so coverage, mutants and gate-level simulation count them. Each was seen to fail on a wrong design in a scratch copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fault
+     - failing runs
+     - first message
+   * - mask dropped in ``tdc_port``
+     - all ten
+     - ``detector1``: word 1 ``047ff3ba``, expected ``037ff2c4``
+   * - table enable from every accepted photon
+     - all ten
+     - ``table_enable``: 264 table reads, expected at most 0
+   * - ``REVISION`` 0
+     - all ten
+     - ``INFO 00000004``
+   * - mask bits missing from the ``CONTROL`` read
+     - seven of ten
+     - ``registers``: ``CONTROL`` read 0, expected 4
+   * - mask loaded only when ``RUN`` rises
+     - ``running``, ``reset_core``, ``reset_apb``
+     - ``running``: wrong word 12
+   * - ``CONTROL`` sent again without the mask after a domain reset
+     - ``reset_tdc``, ``reset_core``
+     - wrong pixel words after recovery
+   * - ``presetn`` keeps the mask
+     - ``reset_apb``
+     - first ``CONTROL`` read after ``presetn``: 00000008
+   * - count and sums switch mask at different photons
+     - ``running``
+     - no switch point matches
+   * - ``config_start`` stuck at 1 in ``tdc_port``
+     - ``reset_apb``
+     - ``PHOTONS`` rose by 6, but 11 photons were accepted
+   * - masked photons can set ``PHOTON_OVERFLOW``
+     - ``count_limit``
+     - ``STATUS 00000002``, expected 00
+
+The model tests of the patched copy (``tests/test_detector_mask.py`` and the cases in ``tests/cases/detector_mask/``) check each mask alone and both on random traffic against a model run on filtered traffic, ``CONTROL`` readback, the count limit with 2\ :sup:`20` + 1 masked photons, and a mask change inside a pixel. They failed 10 of 17 with the model reading the detector from bit 9.
+
+In the mutant draw of the patched RTL, the mutants of the mask in the binner (the mask bit and the select inverted) are caught, and the one of ``tdc_port``'s configuration load stuck at 1 is caught by ``reset_apb``, which was written for it. No mutant of that draw falls in the ``CONTROL`` mask bits, their held copy or ``REVISION``. The survivors are those of release 1.2. A second draw (``--seed 2``), outside sign-off, caught 83.3% (25 of 30), under the 85% bar, with no mutant in the new logic; its survivors are long counter bits, the overflow event, the ring writer and the result stream.
+
 Not covered
 -----------
 
 * A table access while a record is in the binner pipeline cannot be timed from the ports.
 * A status event and its write-1-to-clear in the same ``pclk`` cycle, and two ``CONTROL`` writes during one transfer, are not provoked.
 * ``LANES`` other than the built value: the bench does not override parameters.
+* The table-read check of the mask bench observes the weight table's enable through a ``bind`` into the macro's module. Sign-off's design check does not apply its rule against reaching inside the design to an extra bench, and it flags the ``bind`` when the mask bench is made the design's own bench. A model of the 512x32 macro that counts its enables would observe the same pin without it, for every bench.
+* A lost reset of the mask applied in ``clk_tdc`` is not visible at the ports, since the mask is loaded with ``RUN`` in every transfer and ``RUN`` resets to 0 with it.
+* The applied mask acts one ``clk_tdc`` cycle before the binner's registered copy of ``RUN``. When ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask, read from the table and added to a pixel that the stop then discards. Nothing changes at the ports, and the bench allows that one read.

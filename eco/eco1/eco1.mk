@@ -6,7 +6,7 @@ ECO1_PATCH := eco/eco1/eco1.patch
 ECO1_SOURCES := rtl tb model tests
 ECO1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco1-copy eco1-synth eco1 eco1-gds eco1-checks eco1-views eco1-test-model eco1-picture
+.PHONY: eco1-copy eco1-synth eco1 eco1-gds eco1-checks eco1-views eco1-test-model eco1-picture eco1-new-paths eco1-count-limit
 
 # the patched copy, made again when the patch or a patched source changes
 $(ECO1)/stamps/copy.md5: FORCE
@@ -72,3 +72,24 @@ eco1-views: $(ECO1_FLOW)/final.gds
 eco1-picture: $(ECO1_FLOW)/final.odb
 	$(PYTHON_EXE) eco/eco1/picture.py $(ECO1_FLOW)/final.def $(ECO1_FLOW)/reports/eco1_cells.txt $(ECO1_FLOW)/eco1.png \
 	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
+
+# the new paths' own slack at each grade and corner, in both modes, on extracted parasitics
+eco1-new-paths: $(ECO1_FLOW)/final.odb
+	for grade in $(GRADES); do for corner in $(CORNERS); do \
+	  GRADE=$$grade CORNER=$$corner FLOW_BUILD=$(ECO1_FLOW) $(OPENROAD) eco/eco1/new_paths.tcl \
+	    > $(ECO1_FLOW)/logs/new_paths_$${grade}_$$corner.log 2>&1 || exit 1; \
+	done; done
+
+# the mask bench's count-limit run (2^20 photons in one pixel), outside the sign-off list for its length, on the
+# patched RTL with the kit's macro and cell models
+ECO1_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+eco1-count-limit: $(ECO1)/design.json
+	mkdir -p $(ECO1)/count_limit
+	verilator --binary --timing --assert -j 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+FUNCTIONAL \
+	  --top-module rics_mask_tb --Mdir $(ECO1)/count_limit -o rics_mask_tb $(eco1_files) $(ECO1)/tb/rics_mask_tb.sv \
+	  -v $(ECO1_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(ECO1_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(foreach size,512x64 512x32 512x16,-v $(ECO1_LIBRARY)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+	  -v $(ECO1_LIBRARY)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(ECO1)/count_limit/build.log 2>&1
+	$(ECO1)/count_limit/rics_mask_tb +test=count_limit +period_ns=8.333 +verilator+quiet > $(ECO1)/count_limit/run.log 2>&1; \
+	grep "table reads\|BENCH" $(ECO1)/count_limit/run.log; \
+	grep -qx "BENCH PASS" $(ECO1)/count_limit/run.log && ! grep -q "BENCH FAIL\|%Error" $(ECO1)/count_limit/run.log
