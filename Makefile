@@ -192,8 +192,8 @@ signoff:
 	$(MAKE) eco1-gds || status=1; \
 	part "ECO 1 copy, synthesis, script and GDS" $$start; \
 	start=$$(date +%s); \
-	$(MAKE) -k eco1-views eco1-picture || status=1; \
 	$(MAKE) -k eco1-checks || status=1; \
+	$(MAKE) -k eco1-views eco1-picture eco1-new-paths || status=1; \
 	part "ECO 1 own checks and views" $$start; \
 	start=$$(date +%s); \
 	pids=""; \

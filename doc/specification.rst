@@ -76,7 +76,7 @@ A photon therefore reaches its pixel sums three cycles after acceptance. Markers
 
 ``ph_ready`` is high only when the FIFO has room for every marker that could be in the four stages, judged from the write side's synchronized read pointer. When the ``clk_tdc`` copy of ``RUN`` falls, ``ph_ready`` is held low for one cycle and a stop enters the pipeline in that cycle, so the stop follows every record accepted before it.
 
-The detector mask is applied at acceptance. A 2:1 select on ``ph_data[8]`` picks the mask bit of the photon's detector from ``u_tdc_port.detector_mask``, and a set bit gates the photon out of ``stage1_photon`` and out of the table enable register. The photon still raises ``photon_accepted``, so ``PHOTONS`` counts it, but it reads no table entry and never reaches the sum update. It therefore cannot add to the count or set ``PHOTON_OVERFLOW``. The table address register still loads from a masked photon, which is harmless with the enable low. Markers are never masked.
+The detector mask is applied at acceptance. A 2:1 select on ``ph_data[8]`` picks the mask bit of the photon's detector from ``u_tdc_port.detector_mask``, and a set bit gates the photon out of ``stage1_photon`` and out of the table enable register. The photon still raises ``photon_accepted``, so ``PHOTONS`` counts it, but it reads no table entry and never reaches the sum update. It therefore cannot add to the count or set ``PHOTON_OVERFLOW``. The table address register still loads from a masked photon, which is harmless with the enable low. Markers are never masked. The applied mask acts one cycle before the binner's registered copy of ``RUN``, so when ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask and then discarded with the stopped pixel.
 
 The table macro's pins (address, data, enable, write) are driven by registers without asynchronous reset. An asynchronous ``rst_tdc_n`` then cannot change a macro pin inside the macro's setup and hold window, and the table keeps its contents through a reset in mid-traffic. The registers' next state is held idle while the domain is in reset. APB table accesses use the same pin registers while the binner is stopped and empty.
 
@@ -368,4 +368,8 @@ Each strap sits in the middle of a row, between two rails. The grid generator ma
 ECO 1
 -----
 
-ECO 1 adds the detector mask (Binner, Register file and handshakes) to the routed layout of release 1.2. The RTL, model and tests of release 1.2 stay as they are, and the ECO's changes to them are applied to a copy.
+ECO 1 adds the detector mask (Binner, Register file and handshakes) to the routed layout of release 1.2. The RTL, model and tests of release 1.2 stay as they are, and ``make`` still builds and signs off the release 1.2 database. The ECO's changes to the RTL, model and tests are a patch (``eco/eco1/eco1.patch``) that ``make eco1-copy`` applies to a copy in ``build/eco1/``, and the ECO itself is a script (``eco/eco1/eco1.tcl``) on the release's final database, which writes a database of its own.
+
+The patched RTL is synthesized by the release's script. Synthesis maps the flat design anew, so gate and net names, and the gates chosen for unchanged logic, differ from the release netlist. ``eco/eco1/compare_netlists.py`` therefore compares the two netlists by function. It simulates every net of the patched netlist and of the released layout's netlist with random patterns, with register outputs, macro outputs and input ports as leaves of the same name in both. Each register, macro input or output port whose function differs, and each new register, gets the gates of its cone that have no equal in the released layout, cut at nets whose function some released net carries. The ``apb_prdata`` bits thus take only their changed select terms (E5). Released gates whose only loads were the changed pins are removed.
+
+The ECO script places each new cell in the free span nearest the mean of its connections, from filler cells or the site of a removed gate, with every released cell where it is. Only the fillers under new cells are removed, and only the freed gaps are filled again, under the prefix ``eco1_fill_`` (E1). A new flip-flop goes beside a leaf of its clock that has fewer than 8 sinks, and on a reset net with room. Where none is within 60 um, a buffer of the kind that drives the neighbouring leaves is added on the nearest branch with room, at the level of the other leaves, and serves the new flip-flops of that clock (E2). Each new flip-flop is a scan flip-flop and goes into the chain of its clock just ahead of the nearest flip-flop of that clock, never between the two stages of a synchronizer. A net that the change takes over the fanout limit gets a buffer for its new loads. Fanout, slew and capacitance are checked on every touched net, hold is checked on every new endpoint in both modes with a delay cell added where it is under 0.06 ns, and only the touched nets are routed again. The freed sites, the added cells and the rerouted nets are in the ECO's report (``reports/eco1_changes.txt``), and sign-off compares the result with the release database in its frozen check.

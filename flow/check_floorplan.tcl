@@ -163,10 +163,18 @@ foreach net [$block getNets] {
       if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} { incr top_metal2 }
     }
   }
+  # routed wires, when the database has them
   set wire [$net getWire]
-  if {$wire ne "NULL" && [[$block getTech] findLayer TopMetal2] ne "NULL"} {
-    foreach shape [$wire getGeometry] {
-      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} { incr top_metal2 }
+  if {$wire ne "NULL"} {
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal2"} { incr top_metal2 }
+      }
     }
   }
 }

@@ -51,21 +51,23 @@ $(ECO1_FLOW)/final.gds: $(ECO1_FLOW)/final.odb flow/gds.sh
 	FLOW_BUILD=$(ECO1_FLOW) flow/gds.sh > $(ECO1_FLOW)/logs/gds.log 2>&1
 eco1-gds: $(ECO1_FLOW)/final.gds
 
-# the release's own checks on the ECO database, each grade's skew table in its own document; the pins must
-# keep the release's table
+# the release's own checks on the ECO database, each grade's skew table in its own document
 ECO1_CHECK = $(MAKE) FLOW=$(ECO1_FLOW) FLOW_STAGES=no DOC_SUFFIX=_eco1
 eco1-checks: $(ECO1_FLOW)/final.gds
 	status=0; \
 	$(ECO1_CHECK) -k final-reports skew-table hold-share scan-sim reset-sim || status=1; \
 	DATABASE=$(ECO1_FLOW)/final.odb FLOW_BUILD=$(ECO1_FLOW) $(OPENROAD) flow/check_floorplan.tcl || status=1; \
-	FLOW_BUILD=$(ECO1_FLOW) PINS_RST=$(ECO1_FLOW)/reports/pins.rst $(OPENROAD) tests/pin_order.tcl || status=1; \
-	cmp $(ECO1_FLOW)/reports/pins.rst doc/pins.rst || { echo "pin orders of ECO 1 differ from the release's"; status=1; }; \
 	exit $$status
+
+# hand-off views of the ECO database after its final reports, their checks, and the pin orders, which must keep
+# the release's table
 eco1-views: $(ECO1_FLOW)/final.gds
 	status=0; \
 	$(ECO1_CHECK) views picture || status=1; \
 	$(ECO1_CHECK) check-views || status=1; \
 	cmp $(ECO1_FLOW)/views/rics.lef $(FLOW)/views/rics.lef && echo "LEF of ECO 1 equals the release's" || echo "LEF of ECO 1 differs from the release's"; \
+	FLOW_BUILD=$(ECO1_FLOW) PINS_RST=$(ECO1_FLOW)/reports/pins.rst $(OPENROAD) tests/pin_order.tcl || status=1; \
+	cmp $(ECO1_FLOW)/reports/pins.rst doc/pins.rst || { echo "pin orders of ECO 1 differ from the release's"; status=1; }; \
 	exit $$status
 
 # layout pictures of the ECO database, whole and around the change, with the new cells marked
