@@ -22,10 +22,13 @@ proc cell_pin {name pin} {
 
 # the worst path of a search, read at once, since the next search frees its paths
 proc worst {args} {
-  set paths [find_timing_paths {*}$args]
-  if {![llength $paths]} { return "none" }
-  set path [lindex $paths 0]
-  return [format "%.3f %s" [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 100 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack [get_full_name [get_property $path startpoint]]] }
+  }
+  if {$worst eq ""} { return "none" }
+  return [format "%.3f %s" {*}$worst]
 }
 
 set output [open $reports/new_paths_$corner.txt w]
