@@ -150,7 +150,7 @@ The plan was reviewed against the statement of work before any design work. Each
    * - E4
      - A mask change while ``RUN`` is 1 reaches ``clk_tdc`` after a synchronizer delay, so photons of the pixel in progress are binned or not by chance.
      - minor
-     - The mask is meant to be changed while ``RUN`` is 0. The interface states the outcome of a change while ``RUN`` is 1 (Ordering rules).
+     - The mask is meant to be changed while ``RUN`` is 0. The interface states the outcome of a change while ``RUN`` is 1 (Ordering rules): the photons of the pixel in progress follow the old mask up to one ``clk_tdc`` edge and the new mask after it. The plan's bound, that pixel between its values under the two masks, holds only when the write only sets or only clears mask bits and, for A and B, the affected weights have one sign. A write that sets one bit and clears the other, with detector 0 photons before the switch and detector 1 photons after it, gives a count of 0, below both.
      - mask bench ``running``, model test ``test_detector_mask``
    * - E5
      - Copying whole fan-in cones copies the APB read multiplexer for ``apb_prdata`` bits 2 to 4 and rewires every register's bits 2 to 4, several times the estimated 20 to 40 cells.

@@ -3,7 +3,35 @@ Integration notes
 
 ``rics`` is Hornstone-RICS, a lifetime-filtered raster image correlation engine, as one flat hard block in IHP SG13G2. It takes photon records from the TDC array on its south edge and sends pixels and correlation sums to the host link on its north edge. It is configured over APB, runs on three mutually asynchronous clocks, and contains nine SRAM macros of the kit. This chapter gives what the chip needs to place, supply, clock, reset, time and test the block. The behaviour at the ports is specified in the interface chapter.
 
-Measured figures are from run |run| (commit |commit|), the release run of release 1.2, which built the block from an empty build folder and signed off both grades on it.
+This chapter describes release 1.3, which is release 1.2's layout with ECO 1 (the detector mask) applied. Measured figures are from run |run| (commit |commit|), the release run of release 1.3, which built release 1.2 from an empty build folder, applied ECO 1 to its final database and signed off both grades of both databases. The figures are those of the ECO 1 database unless a release 1.2 figure is named.
+
+ECO 1
+-----
+
+ECO 1 changes the function at the registers only (interface chapter, Registers and Photon port): ``CONTROL[3:2]`` is ``DETECTOR_MASK`` and ``INFO[7:4]`` is ``REVISION``, which reads 1. For the chip, release 1.3 differs from release 1.2 as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 1.3 against release 1.2
+   * - ports, pins, pin orders, outline, macros, grid
+     - unchanged; the LEF abstract is byte for byte release 1.2's (run |run|)
+   * - netlist and layout
+     - 39 cells added and 13 removed in the west end beside the register file and the binner, no released cell moved or resized, 125 nets routed again; fill cells only in the freed gaps (``eco1_fill_*``)
+   * - clocks
+     - six new flip-flops, four on leaves of the ``pclk`` held-data clock gate and two ``clk_tdc`` flip-flops on a new leaf buffer (``eco1_clock_leaf_0``) at the level of the other ``clk_tdc`` leaves; the ``clk_core`` tree is untouched and its figures equal release 1.2's
+   * - scan
+     - chain 6 (``clk_tdc``) has 868 flip-flops, 2 more, and chain 7 (``pclk``) 145, 4 more; the ports and the other chains are unchanged
+   * - timing
+     - a new ``clk_tdc`` input path from ``ph_data[8]`` within the photon port's 5.0 ns budget (|new path slack| at the slow corner); the ``clk_tdc`` and ``pclk`` arrival figures move by at most 2 ps
+   * - views
+     - the views of the ECO database, built by ``make eco1-views`` into ``build/eco1/flow/views/``, with the same names as release 1.2's
+   * - power and drop
+     - |power| and |power 133| on the workloads, with the drops in Supply
+
+Software of release 1.2 sees no change as long as it writes ``CONTROL[3:2]`` as 0. Release 1.2's database still builds from the same checkout (``make all-flow``, ``make views``), and its figures are in that release's record (route-18).
 
 Outline and pins
 ----------------
@@ -433,7 +461,7 @@ In each macro ``A_DLY`` is tied high, ``A_REN`` is tied high and the bit mask ``
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final database into ``build/flow/views/``. GRADE is ``rics`` (``clk_core`` at 8.333 ns) or ``rics_133`` (7.5 ns), and CORNER is slow_1p08V_125C or fast_1p32V_m40C.
+``make eco1-views`` builds the hand-off views of release 1.3 from the ECO database into ``build/eco1/flow/views/``, and ``make views`` those of release 1.2 into ``build/flow/views/``. GRADE is ``rics`` (``clk_core`` at 8.333 ns) or ``rics_133`` (7.5 ns), and CORNER is slow_1p08V_125C or fast_1p32V_m40C.
 
 .. list-table::
    :header-rows: 1
@@ -473,12 +501,12 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 * A table access while a record is in the binner pipeline, which cannot be timed from the ports, a status event and its write-1-to-clear in the same ``pclk`` cycle, two ``CONTROL`` writes during one transfer, and any ``LANES`` other than the built value (Verification, Not covered).
 * Capture with ``scan_mode`` at 1 and ``scan_en`` at 0, which is not a mode of the constraints. Only ``func`` and ``shift`` are timed.
 * The block's drop with a chip grid that reaches only some of the TopMetal1 pins. Sign-off holds every pin shape at the supply, and the block's 1% share rests on the estimate in Supply.
-* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, so the clearance is the project's own measurement (``make route-plan`` with ``STAGE=final``): 0.69 um to a strap and 0.46 um to a via pad, against the rule's 0.42 um, on route-17's final database, which is byte for byte that of run |run|.
+* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, so the clearance is the project's own measurement (``make route-plan`` with ``STAGE=final``): 0.69 um to a strap and 0.46 um to a via pad, against the rule's 0.42 um, on route-17's final database, which is byte for byte release 1.2's database of run |run|. The ECO held the trunk's wires as special wiring while it routed and put them back unchanged, and the clearance was not measured again on the ECO database.
 
 .. figures of the release run
 
-.. |run| replace:: route-18
-.. |commit| replace:: 55fe5bd
+.. |run| replace:: route-20
+.. |commit| replace:: 9f5b962
 
 .. outline, macros and pins
 
@@ -516,7 +544,7 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |ir vss mv| replace:: 1.06 mV
 .. |ir vdd pct| replace:: 0.080%
 .. |ir vss pct| replace:: 0.089%
-.. |run 133| replace:: route-18
+.. |run 133| replace:: route-20
 .. |power 133| replace:: 53.9 mW
 .. |ir vdd mv 133| replace:: 1.06 mV
 .. |ir vss mv 133| replace:: 1.18 mV
@@ -543,14 +571,14 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |tdc mean slow| replace:: 0.950
 .. |tdc min slow| replace:: 0.910
 .. |tdc max slow| replace:: 0.998
-.. |tdc mean fast| replace:: 0.423
+.. |tdc mean fast| replace:: 0.424
 .. |tdc min fast| replace:: 0.397
 .. |tdc max fast| replace:: 0.464
 .. |apb mean slow| replace:: 1.034
 .. |apb min slow| replace:: 1.011
-.. |apb max slow| replace:: 1.063
+.. |apb max slow| replace:: 1.064
 .. |apb mean fast| replace:: 0.445
-.. |apb min fast| replace:: 0.433
+.. |apb min fast| replace:: 0.431
 .. |apb max fast| replace:: 0.460
 .. |offsets slow| replace:: 0.255 to 0.366 ns
 .. |offsets fast| replace:: 0.125 to 0.221 ns
@@ -558,9 +586,10 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. timing
 
 .. |shift hold| replace:: +0.047 ns
+.. |new path slack| replace:: +5.263 ns
 
 .. scan chains
 
 .. |chain core| replace:: 649
-.. |chain tdc| replace:: 866
-.. |chain apb| replace:: 141
+.. |chain tdc| replace:: 868
+.. |chain apb| replace:: 145

@@ -202,3 +202,30 @@ Runs
      - 0 (global route)
      - 0 (sign-off deck), 0 router violations
      - 678,936
+   * - route-19
+     - dd5a3c7 and earlier, working build folder, on route-18's database
+     - ECO 1 trials: a first database with the ``clk_tdc`` flip-flops on a leaf 480 um away, then leaf and reset buffers beside them; own checks and trial sign-offs of both ECO grades; the ECO's goals set
+     - +0.176 at 7.5 ns (+0.984 at 8.333 ns)
+     - 0
+     - +0.047 (shift, fast)
+     - not run (incremental)
+     - 0 router violations
+     - @AREA@
+   * - route-20a
+     - 939342c, fresh clone
+     - ``make signoff``: release 1.2 rebuilt and checked, ECO 1 applied; its view check ran before its reports and the floorplan check stopped on routed wires; stopped during sign-off
+     - +0.176 at 7.5 ns
+     - 0
+     - +0.047 (shift, fast)
+     - not run (incremental)
+     - 0 router violations
+     - @AREA@
+   * - route-20
+     - 9f5b962, fresh clone, release 1.3
+     - ``make signoff`` from an empty build folder: release 1.2 and ECO 1, every own check of both grades on both databases, @VERDICTS@
+     - +0.176 at 7.5 ns (+0.984 at 8.333 ns)
+     - 0
+     - +0.047 (shift, fast)
+     - not run (incremental)
+     - 0 (sign-off deck), 0 router violations
+     - @AREA@

@@ -33,6 +33,7 @@ step lock-133 signoff run signoff/rics_133.toml --only lock --out build/ci/lock_
 step early-placed-133 signoff run signoff/rics_133.toml --early build/flow/4_place.odb --out build/ci/early_place_133
 step eco1-copy make eco1-copy
 step eco1-model make eco1-test-model
+step eco1-mask-bench make eco1-mask-bench eco1-count-limit
 step eco1-function signoff run signoff/rics_eco1.toml --only lock,design,bench --out build/ci/eco1_function
 step eco1-lock-133 signoff run signoff/rics_133_eco1.toml --only lock --out build/ci/eco1_lock_133
 

@@ -6,7 +6,7 @@ ECO1_PATCH := eco/eco1/eco1.patch
 ECO1_SOURCES := rtl tb model tests
 ECO1_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: eco1-copy eco1-synth eco1 eco1-gds eco1-checks eco1-views eco1-test-model eco1-picture eco1-new-paths eco1-count-limit
+.PHONY: eco1-copy eco1-synth eco1 eco1-gds eco1-checks eco1-views eco1-test-model eco1-picture eco1-new-paths eco1-mask-bench eco1-count-limit
 
 # the patched copy, made again when the patch or a patched source changes
 $(ECO1)/stamps/copy.md5: FORCE
@@ -82,16 +82,25 @@ eco1-new-paths: $(ECO1_FLOW)/final.odb
 	    > $(ECO1_FLOW)/logs/new_paths_$${grade}_$$corner.log 2>&1 || exit 1; \
 	done; done
 
-# the mask bench's count-limit run (2^20 photons in one pixel), outside the sign-off list for its length, on the
-# patched RTL with the kit's macro and cell models
+# the mask bench on the patched RTL with the kit's macro and cell models: its ten sign-off runs, and the
+# count-limit run (2^20 photons in one pixel), which stays outside the sign-off list for its length
 ECO1_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-eco1-count-limit: $(ECO1)/design.json
-	mkdir -p $(ECO1)/count_limit
+ECO1_MASK_RUNS := detector0 detector1 both table_enable stopped running reset_tdc reset_core reset_apb registers
+$(ECO1)/mask_bench/rics_mask_tb: $(ECO1)/design.json
+	mkdir -p $(ECO1)/mask_bench
 	verilator --binary --timing --assert -j 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN +define+FUNCTIONAL \
-	  --top-module rics_mask_tb --Mdir $(ECO1)/count_limit -o rics_mask_tb $(eco1_files) $(ECO1)/tb/rics_mask_tb.sv \
+	  --top-module rics_mask_tb --Mdir $(ECO1)/mask_bench -o rics_mask_tb $(eco1_files) $(ECO1)/tb/rics_mask_tb.sv \
 	  -v $(ECO1_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_stdcell.v -v $(ECO1_LIBRARY)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	  $(foreach size,512x64 512x32 512x16,-v $(ECO1_LIBRARY)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
-	  -v $(ECO1_LIBRARY)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(ECO1)/count_limit/build.log 2>&1
-	$(ECO1)/count_limit/rics_mask_tb +test=count_limit +period_ns=8.333 +verilator+quiet > $(ECO1)/count_limit/run.log 2>&1; \
-	grep "table reads\|BENCH" $(ECO1)/count_limit/run.log; \
-	grep -qx "BENCH PASS" $(ECO1)/count_limit/run.log && ! grep -q "BENCH FAIL\|%Error" $(ECO1)/count_limit/run.log
+	  -v $(ECO1_LIBRARY)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v > $(ECO1)/mask_bench/build.log 2>&1
+eco1-mask-bench eco1-count-limit: $(ECO1)/mask_bench/rics_mask_tb
+	status=0; \
+	for run in $(if $(filter eco1-count-limit,$@),count_limit,$(ECO1_MASK_RUNS)); do \
+	  $(ECO1)/mask_bench/rics_mask_tb +test=$$run +period_ns=8.333 +verilator+quiet > $(ECO1)/mask_bench/$$run.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(ECO1)/mask_bench/$$run.log && ! grep -q "BENCH FAIL\|%Error" $(ECO1)/mask_bench/$$run.log; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: FAIL"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
