@@ -264,7 +264,7 @@ The mask has a testbench of its own, ``rics_mask_tb`` (``tb/rics_mask_tb.sv`` in
    * - ``count_limit``
      - 2\ :sup:`20` photons of detector 0 in one pixel, then 600 masked photons past the limit, which are counted, read nothing and set no ``PHOTON_OVERFLOW``, then one more photon of detector 0, which sets it. The run takes about 15 s (13.1 ms simulated), more than four times all the other runs, so it is not in the sign-off list and is run by ``make eco1-count-limit``, which CI runs with the other ten (``make eco1-mask-bench``)
 
-The runs of the mask bench take about 2.2 s together. The sign-off configurations list them as an extra bench, so coverage, mutants and gate-level simulation count them. Each was seen to fail on a wrong design in a scratch copy of the RTL:
+The runs of the mask bench take about 2.2 s together. The sign-off configurations list them as an extra bench, which coverage and mutants count. Sign-off's bench and gate-level checks run the design's own bench only, so the ten runs also run in CI on the patched RTL (``make eco1-mask-bench``). On the synthesized netlist of the patched RTL, flattened with Yosys and simulated with sign-off's macro and clock-gate models, all ten passed from three random starts and from all ones (40 runs, outside sign-off). They were not run on the netlist of the ECO database. Each was seen to fail on a wrong design in a scratch copy of the RTL:
 
 .. list-table::
    :header-rows: 1

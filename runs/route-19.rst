@@ -1,5 +1,5 @@
 route-19: trial runs of ECO 1 on the release 1.2 database
-========================================================
+==========================================================
 
 ECO 1 (the detector mask) was applied by ``eco/eco1/eco1.tcl`` to the final database of route-18 in the working build folder, at 8 threads. These runs shaped the script and set the ECO's own targets. Their databases are not the release's: the release run of 1.3 is route-20.
 

@@ -3,11 +3,18 @@ route-20: release run of 1.3 (ECO 1)
 
 ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 9f5b962 beside the locked limits, with an empty build folder and an empty HOME, at 8 threads for the flow and 4 jobs for each of the four sign-off runs, side by side. From ``build/signoff/times.txt``::
 
-    @TIMES@
+    release flow, own checks and views: 35 min
+    ECO 1 copy, synthesis, script and GDS: 6 min
+    ECO 1 own checks and views: 15 min
+    four sign-off runs side by side: 88 min
+    real 144m6.620s
 
 The run built release 1.2 from synthesis to GDS. Its final database and netlist are byte for byte route-18's, and every own script of both grades passed on it as in route-18. It then applied ECO 1 and ran the same own scripts on the ECO database at both grades, and the four sign-off runs gave::
 
-    @VERDICTS@
+    SIGNOFF PASS rics: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rics_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rics_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS rics_133_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
 A first attempt at commit 939342c (route-20a) was stopped during its sign-off runs. Its own checks of the ECO database had failed in two places: ``make eco1-views`` ran the view check before the final reports of the ECO database existed (``couldn't open "build/eco1/flow/reports/rics/final_func_slow_1p08V_125C.txt"``), and the floorplan check stopped on the routed wires (``check_floorplan.tcl, 172 Invalid method``), since it had only ever read the placed database. Commit 9f5b962 runs the final reports, skew tables, hold share, simulations and floorplan check before the views, and the floorplan check reads routed wires through the wire path iterator. It passes on the placed database as before (69 items) and on the ECO database.
 
@@ -104,7 +111,7 @@ Own reports on extracted parasitics of the ECO database (``build/eco1/flow/repor
      - +28.419 / +0.047
      - +26.997 / +0.102
 
-@TYPICAL@ The worst ``clk_core`` path at 7.5 ns is still the carry chain of the 32-bit ``lines_valid`` counter (+0.176 ns, 1 ps below route-18 from the coupling of rerouted neighbours). At 120 MHz the worst ``clk_tdc`` path is now a new one, from ``ph_data[30]`` through the photon gates to ``u_binner.pin_enable`` (+4.353 ns, route-18's worst was the photon counter at +4.379 ns). The worst hold is +0.047 ns in shift mode at the fast corner, from ``scan_in[6]`` to the first stage of the ``clk_tdc`` reset synchronizer, as in route-18, and +0.063 ns in functional mode.
+Sign-off gave the same worst figures and, at the typical corner, setup +2.359 ns (``rics_133_eco1``) and +3.167 ns (``rics_eco1``) with hold +0.121 ns. The worst ``clk_core`` path at 7.5 ns is still the carry chain of the 32-bit ``lines_valid`` counter (+0.176 ns, 1 ps below route-18 from the coupling of rerouted neighbours). At 120 MHz the worst ``clk_tdc`` path is now a new one, from ``ph_data[30]`` through the photon gates to ``u_binner.pin_enable`` (+4.353 ns, route-18's worst was the photon counter at +4.379 ns). The worst hold is +0.047 ns in shift mode at the fast corner, from ``scan_in[6]`` to the first stage of the ``clk_tdc`` reset synchronizer, as in route-18, and +0.063 ns in functional mode.
 
 The new paths' own slack (``make eco1-new-paths``, ``reports/GRADE/new_paths_CORNER.txt``), the same at both grades since none of them is on ``clk_core``:
 
@@ -142,7 +149,15 @@ The ``clk_core`` tree is untouched, and its skew table (doc/skew_table_rics_eco1
 Power, drop, checks
 -------------------
 
-@POWER@
+Sign-off on the ECO database: power 49.18 mW at 120 MHz (route-18: 49.16 mW) and 53.94 mW with the workload's ``clk_core`` at 7.5 ns, at the typical corner. Static drop at 120 MHz 0.96 mV on VDD (0.080%) and 1.06 mV on VSS (0.089%), at 133 MHz 1.06 mV (0.089%) and 1.18 mV (0.099%), against 3% and the block's share of 12 mV. DRC 0 violations with the kit's deck (862 rules, density not checked), LVS clean over 150,401 instances, 39,124 nets and 177 ports (SRAMs as black boxes), 0 router violations. Equivalence proved 4,907 registers' next states, clocks and resets and 2,236 macro inputs against the patched netlist (558 s). Coverage 99.57% of lines and 98.25% of branches, mutants 28 of 30 and 19 of 20 in control, gate-level simulation of the release testbench's 11 runs on the patched and final netlists from three random starts and all ones. Cell area 679,549 um2 (route-18: 678,936), 38,619 placed cells, 30,556 logic cells.
+
+Sign-off of ``rics_eco1``::
+
+    PASS  frozen       7 of 7 items passed
+          pass placement: 0 changes; pass clock_tree: 0 changes; pass listed: 0 frozen.except names that match no change
+    PASS  goals        7 of 7 items passed
+          cells_moved 0 (at most 0), cells_resized 0 (at most 0), cells_added 39 (at most 43),
+          cells_removed 13 (at most 13), nets_rerouted 125 (at most 140)
 
 Every own script passed on the ECO database at both grades: final reports, loop slack, skew table, hold-buffer share, scan shift through all eight chains (chains 6 and 7 with 868 and 145 flip-flops), reset simulation on the patched netlist, floorplan check, views and their check per grade, mode and corner (16 comparisons with route-20's release database), abstract check, and pin orders, which equal release 1.1's table. The LEF abstract equals release 1.2's byte for byte.
 

@@ -210,7 +210,7 @@ Runs
      - +0.047 (shift, fast)
      - not run (incremental)
      - 0 router violations
-     - @AREA@
+     - 679,549
    * - route-20a
      - 939342c, fresh clone
      - ``make signoff``: release 1.2 rebuilt and checked, ECO 1 applied; its view check ran before its reports and the floorplan check stopped on routed wires; stopped during sign-off
@@ -219,13 +219,13 @@ Runs
      - +0.047 (shift, fast)
      - not run (incremental)
      - 0 router violations
-     - @AREA@
+     - 679,549
    * - route-20
      - 9f5b962, fresh clone, release 1.3
-     - ``make signoff`` from an empty build folder: release 1.2 and ECO 1, every own check of both grades on both databases, @VERDICTS@
+     - ``make signoff`` from an empty build folder: release 1.2 and ECO 1, every own check of both grades on both databases, SIGNOFF PASS for ``rics``, ``rics_133``, ``rics_eco1`` and ``rics_133_eco1``
      - +0.176 at 7.5 ns (+0.984 at 8.333 ns)
      - 0
      - +0.047 (shift, fast)
      - not run (incremental)
      - 0 (sign-off deck), 0 router violations
-     - @AREA@
+     - 679,549

@@ -17,7 +17,7 @@ The RTL, testbench, model, constraints and flow of release 1.2 are unchanged, an
 - `eco1.tcl`, the ECO script on the release's final database: new cells in freed filler sites beside their loads with every released cell in place, new flip-flops on clock and reset leaves with room (one `clk_tdc` leaf buffer and one reset buffer where none was near), scan stitching next to a neighbour of the same clock, electrical and hold checks of every touched net and new endpoint, incremental routing of the 97 touched nets, and fill of the freed gaps under `eco1_fill_`;
 - `signoff/rics_eco1.toml` (120 MHz) and `signoff/rics_133_eco1.toml` (133 MHz), over `signoff/eco1_block.toml` with the patched copy, the frozen comparison against release 1.2 and the ECO's own goals.
 
-Version 1.3 is the design and flow of commit @COMMIT@. Its release run, route-20, is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of @COMMIT@ beside the locked limits, with an empty build folder and an empty HOME, at 8 threads for the flow and 4 jobs for each sign-off run. It built release 1.2 from synthesis to GDS (its final database byte for byte route-18's), applied ECO 1, passed every own script on both databases at both grades, and gave @VERDICTS@. It took @TIME@. The commits after @COMMIT@ change only the new-path report script, `README.md`, `doc/` and the run records.
+Version 1.3 is the design and flow of commit 9f5b962. Its release run, route-20, is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 9f5b962 beside the locked limits, with an empty build folder and an empty HOME, at 8 threads for the flow and 4 jobs for each sign-off run. It built release 1.2 from synthesis to GDS (its final database byte for byte route-18's), applied ECO 1, passed every own script on both databases at both grades, and gave SIGNOFF PASS for `rics` and `rics_133` (29 checks passed each) and for `rics_eco1` and `rics_133_eco1` (30 checks passed each, frozen and goals among them); rebuilt, levels, faults and record had nothing to judge, and the run wrote the rows of all four names to runs/signoff.csv. It took 144 minutes: the release flow with its own checks and views 35, ECO 1 (copy, synthesis, script, GDS) 6, its own checks and views 15, and the four sign-off runs side by side 88. The commits after 9f5b962 change only the new-path report script, `README.md`, `doc/` and the run records.
 
 ## Targets and results
 
@@ -38,11 +38,11 @@ The figures are from route-20 (runs/route-20.rst), on the ECO 1 database that is
 | starting utilization | 52% | 52.14% at the floorplan of release 1.2, which the ECO keeps | same |
 | outline | rectangle near 4.5:1; die area at most 3,414,000 um2 | core 3,849.6 x 858.06 um (4.49:1), die 3,870.16 x 882.0 um, 3,413,481 um2 | same |
 | pins and layers | TDC south, host north, APB, clocks and scan west; signals Metal1 to Metal5, grid Metal5 and TopMetal1, nothing on TopMetal2 | pin orders of release 1.1; LEF equal to release 1.2's; floorplan, abstract and pin-order checks pass | same |
-| static IR drop | <= 3% per rail, of which the block keeps 1% (12 mV) | @IR120@ | @IR133@ |
+| static IR drop | <= 3% per rail, of which the block keeps 1% (12 mV) | 0.96 mV on VDD (0.080%), 1.06 mV on VSS (0.089%), each rail fed over its 51 TopMetal1 pin shapes, at 49.2 mW on the workload | 1.06 mV on VDD (0.089%), 1.18 mV on VSS (0.099%), at 53.9 mW on the workload with `clk_core` at 7.5 ns |
 | line cycles | <= 33,792 | 33,446, bench workload run | 33,446 (250.8 us a line) |
-| coverage of the RTL | 90% of lines and branches | @COV@ | same RTL |
-| mutants caught | 26 of 30, 14 of 20 in control | @MUT@ | same RTL |
-| cells | about 30,000, ceiling 60,000 | @CELLS@ | same |
+| coverage of the RTL | 90% of lines and branches | 99.6% of lines, 98.3% of branches (patched RTL, release testbench and mask bench) | same RTL |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 19 of 20 in control (95%); the mask's mutants in the draw are caught | same RTL |
+| cells | about 30,000, ceiling 60,000 | 30,556 logic cells (sign-off count), 38,619 placed cells with buffers, ties and hold cells | same |
 | ECO 1 | frozen ports, pins, pin order, outline, placement and clock tree; own goals | 39 cells added (goal at most 43), 13 removed (at most 13), none resized or moved, 125 nets rerouted (at most 140); except list of 13 dead gates, 6 new flip-flops and 1 leaf buffer | same database |
 
 Release 1.2 (`rics`, `rics_133`) was signed off again on its own database in the same run, with the figures of route-18 (runs/route-18.rst).
@@ -85,7 +85,7 @@ which needs the installed tools of the machine: `signoff` (the project's sign-of
 | `make eco1-copy`, `eco1-synth`, `eco1`, `eco1-gds` | ECO 1: the patched copy in `build/eco1/`, its synthesis, the netlist comparison and ECO script on the release's final database, and the ECO's GDS, in `build/eco1/flow/` |
 | `make eco1-checks`, `eco1-views`, `eco1-picture`, `eco1-new-paths` | the release's own checks on the ECO database (final reports, skew tables, hold share, scan shift through every chain, reset simulation, floorplan check), its views, their checks and the pin orders, pictures with the new cells marked, and the new paths' slack per grade, mode and corner |
 | `make eco1-test-model`, `eco1-mask-bench`, `eco1-count-limit` | the model tests of the patched copy, the mask bench's ten sign-off runs in Verilator outside sign-off, and its count-limit run, which stays outside the sign-off list for its length (15 s) |
-| `make signoff` | the release flow with its own checks and views, ECO 1 with its own checks and views, then `signoff run` of `rics`, `rics_133`, `rics_eco1` and `rics_133_eco1` side by side with 4 jobs each (logs in `build/signoff/NAME.log`, times of each part in `build/signoff/times.txt`); fails if any of them fails. `SIGNOFF_FLAGS=--record` writes the figures of all four to runs/signoff.csv. Route-20 took @TIME@ from an empty build folder |
+| `make signoff` | the release flow with its own checks and views, ECO 1 with its own checks and views, then `signoff run` of `rics`, `rics_133`, `rics_eco1` and `rics_133_eco1` side by side with 4 jobs each (logs in `build/signoff/NAME.log`, times of each part in `build/signoff/times.txt`); fails if any of them fails. `SIGNOFF_FLAGS=--record` writes the figures of all four to runs/signoff.csv. Route-20 took 144 minutes from an empty build folder (build/signoff/times.txt gives each part) |
 
 The block is flat, so timing across levels needs no script of its own: sign-off times the whole block.
 
@@ -112,7 +112,7 @@ The RTL of release 1.2 is frozen at `LANES` = 4 from commit fc7af54 on, and chan
 
 Closed in release 1.3:
 
-- One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 9f5b962, from an empty build folder (route-20), @VERDICTS@.
+- One `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 9f5b962, from an empty build folder (route-20), gave SIGNOFF PASS for `rics`, `rics_133`, `rics_eco1` and `rics_133_eco1`, with typical-corner setup +3.167 ns (120 MHz) and +2.359 ns (133 MHz) on the ECO database, power 49.2 and 53.9 mW, DRC 0 (density not checked) and LVS clean (SRAMs as black boxes).
 - ECO 1 on release 1.2's database: 30 gates and 6 flip-flops copied from the patched netlist, cut at equal nets (the `apb_prdata` bits took their changed terms only), 13 dead gates removed, a fanout buffer, a `clk_tdc` leaf buffer and a reset buffer added, no released cell moved or resized, 125 nets rerouted, 0 router and antenna violations. Sign-off's frozen comparison passed with the except list of the 13 dead gates, the 6 new flip-flops and the leaf buffer, and the ECO's goals passed.
 - Every own script passed on both databases at both grades in route-20: the skew table of each grade (the `clk_core` figures of the ECO database equal route-18's), the hold-buffer share (3.12%), the scan shift simulation through every chain, the reset simulation, the floorplan check, the view check of each grade, mode and corner, the abstract check and the pin orders, which keep release 1.1's table.
 - The mask's own testbench (10 runs in the sign-off configurations, and `count_limit` by `make eco1-count-limit`), the model tests of the patched copy, and the release testbench with only its `CONTROL[3:2]` and `INFO[7:4]` expectations changed, all pass on the patched RTL.
