@@ -113,7 +113,7 @@ Own reports on extracted parasitics of the ECO database (``build/eco1/flow/repor
 
 Sign-off gave the same worst figures and, at the typical corner, setup +2.359 ns (``rics_133_eco1``) and +3.167 ns (``rics_eco1``) with hold +0.121 ns. The worst ``clk_core`` path at 7.5 ns is still the carry chain of the 32-bit ``lines_valid`` counter (+0.176 ns, 1 ps below route-18 from the coupling of rerouted neighbours). At 120 MHz the worst ``clk_tdc`` path is now a new one, from ``ph_data[30]`` through the photon gates to ``u_binner.pin_enable`` (+4.353 ns, route-18's worst was the photon counter at +4.379 ns). The worst hold is +0.047 ns in shift mode at the fast corner, from ``scan_in[6]`` to the first stage of the ``clk_tdc`` reset synchronizer, as in route-18, and +0.063 ns in functional mode.
 
-The new paths' own slack (``make eco1-new-paths``, ``reports/GRADE/new_paths_CORNER.txt``), the same at both grades since none of them is on ``clk_core``:
+The new paths' own slack (``make eco1-new-paths``, ``reports/GRADE/new_paths_CORNER.txt``, written again on this database by the report of commit 496e4e1, since the run's own copy took the worst path of the first path group only), the same at both grades since none of them is on ``clk_core``:
 
 .. list-table:: New paths, slack in ns
    :header-rows: 1

@@ -17,7 +17,7 @@ The RTL, testbench, model, constraints and flow of release 1.2 are unchanged, an
 - `eco1.tcl`, the ECO script on the release's final database: new cells in freed filler sites beside their loads with every released cell in place, new flip-flops on clock and reset leaves with room (one `clk_tdc` leaf buffer and one reset buffer where none was near), scan stitching next to a neighbour of the same clock, electrical and hold checks of every touched net and new endpoint, incremental routing of the 97 touched nets, and fill of the freed gaps under `eco1_fill_`;
 - `signoff/rics_eco1.toml` (120 MHz) and `signoff/rics_133_eco1.toml` (133 MHz), over `signoff/eco1_block.toml` with the patched copy, the frozen comparison against release 1.2 and the ECO's own goals.
 
-Version 1.3 is the design and flow of commit 9f5b962. Its release run, route-20, is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 9f5b962 beside the locked limits, with an empty build folder and an empty HOME, at 8 threads for the flow and 4 jobs for each sign-off run. It built release 1.2 from synthesis to GDS (its final database byte for byte route-18's), applied ECO 1, passed every own script on both databases at both grades, and gave SIGNOFF PASS for `rics` and `rics_133` (29 checks passed each) and for `rics_eco1` and `rics_133_eco1` (30 checks passed each, frozen and goals among them); rebuilt, levels, faults and record had nothing to judge, and the run wrote the rows of all four names to runs/signoff.csv. It took 144 minutes: the release flow with its own checks and views 35, ECO 1 (copy, synthesis, script, GDS) 6, its own checks and views 15, and the four sign-off runs side by side 88. The commits after 9f5b962 change only the new-path report script, `README.md`, `doc/` and the run records.
+Version 1.3 is the design and flow of commit 9f5b962. Its release run, route-20, is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of 9f5b962 beside the locked limits, with an empty build folder and an empty HOME, at 8 threads for the flow and 4 jobs for each sign-off run. It built release 1.2 from synthesis to GDS (its final database byte for byte route-18's), applied ECO 1, passed every own script on both databases at both grades, and gave SIGNOFF PASS for `rics` and `rics_133` (29 checks passed each) and for `rics_eco1` and `rics_133_eco1` (30 checks passed each, frozen and goals among them); rebuilt, levels, faults and record had nothing to judge, and the run wrote the rows of all four names to runs/signoff.csv. It took 144 minutes: the release flow with its own checks and views 35, ECO 1 (copy, synthesis, script, GDS) 6, its own checks and views 15, and the four sign-off runs side by side 88. The commits after 9f5b962 change no flow or ECO stage: they correct the new-path report (it took the first path group's worst path, not the worst of all, and was run again on route-20's database), add the mask bench's make targets outside sign-off and their CI step, and change `README.md`, `doc/` and the run records.
 
 ## Targets and results
 
