@@ -14,6 +14,7 @@ class Binner:
     def __init__(self, table):
         self.load_table(table)
         self.run = False
+        self.detector_mask = 0
         self.photon_overflow = False
         self.photons = 0
         self.pixels = 0
@@ -57,6 +58,8 @@ class Binner:
 
         if kind == PHOTON:
             self.photons = (self.photons + 1) & 0xffffffff
+            if self.detector_mask & (1 << ((record >> 8) & 1)):
+                return None
             wa, wb = self.weights[record & 0x1ff]
             self.add_photon(wa, wb)
             return None

@@ -1,7 +1,7 @@
 from .binner import Binner
 from .core import Core
 
-CONTROL_MASK = 0x3f03
+CONTROL_MASK = 0x3f0f
 
 
 class Engine:
@@ -14,6 +14,7 @@ class Engine:
     def write_control(self, value):
         self.control = value & CONTROL_MASK
         self.core.set_control(self.control)
+        self.binner.detector_mask = (self.control >> 2) & 3
         for entry in self.binner.set_run(bool(self.control & 1)):
             self.core.take(entry)
 

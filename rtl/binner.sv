@@ -5,6 +5,7 @@ module binner (
   input  logic        ph_valid,
   output logic        ph_ready,
   input  logic        run,
+  input  logic [1:0]  detector_mask,
   input  logic        write_open,
   input  logic        write_room,
   output logic        push,
@@ -35,6 +36,7 @@ module binner (
   logic accept;
   logic take_record;
   logic take_photon;
+  logic take_bin;
   logic pipeline_empty;
   logic table_allowed;
   logic table_start;
@@ -77,6 +79,9 @@ module binner (
   assign take_photon = take_record && (ph_data[31:30] == RECORD_PHOTON);
   assign stop_insert = stop_pending && room_open && write_open;
 
+  // A photon of a masked detector is counted as accepted, but never reaches the pixel sums or the table.
+  assign take_bin = take_photon && !detector_mask[ph_data[8]];
+
   // Records are taken under the copy of RUN that was current when ph_ready was decided,
   // so ready and discard always agree.
   assign stop_next = write_open && ((run_active && !run) || (stop_pending && !stop_insert));
@@ -115,7 +120,7 @@ module binner (
       stage3_photon <= 1'b0;
       stage3_marker <= 1'b0;
     end else begin
-      stage1_photon <= take_photon;
+      stage1_photon <= take_bin;
       stage1_marker <= stop_insert || (take_record && !take_photon);
       stage1_kind <= stop_insert ? ENTRY_STOP : ph_data[31:30] - 2'd1;
       stage2_photon <= stage1_photon;
@@ -153,7 +158,7 @@ module binner (
   // The macro pins come from registers without reset, so an asynchronous reset never moves a
   // pin inside the macro's setup and hold window and the table keeps its contents.
   always_ff @(posedge clk) begin
-    pin_enable <= take_photon || table_start;
+    pin_enable <= take_bin || table_start;
     pin_write <= table_start && table_write;
     if (take_photon) begin
       pin_address <= ph_data[8:0];

@@ -17,6 +17,7 @@ module register_file #(
   output logic        tdc_config_request,
   input  logic        tdc_config_acknowledge,
   output logic        tdc_config_run,
+  output logic [1:0]  tdc_config_detector_mask,
   output logic        core_config_request,
   input  logic        core_config_acknowledge,
   output logic        core_config_pixel_out,
@@ -50,6 +51,7 @@ module register_file #(
   localparam logic [9:0] INDEX_LINES_INVALID = 10'h007;
   localparam logic [9:0] INDEX_WINDOWS = 10'h008;
   localparam logic [5:0] TIMEOUT_LAST = 6'd63;
+  localparam logic [3:0] REVISION = 4'd1;
 
   typedef enum logic [1:0] {
     APB_IDLE,
@@ -74,6 +76,7 @@ module register_file #(
 
   logic run;
   logic pixel_out;
+  logic [1:0] detector_mask;
   logic [5:0] frames_minus_one;
   logic [3:0] sticky;
   logic [3:0] sticky_set;
@@ -161,9 +164,9 @@ module register_file #(
     local_read_data = '0;
     if (!apb_pwrite) begin
       case (index)
-        INDEX_CONTROL: local_read_data = {18'd0, frames_minus_one, 6'd0, pixel_out, run};
+        INDEX_CONTROL: local_read_data = {18'd0, frames_minus_one, 4'd0, detector_mask, pixel_out, run};
         INDEX_STATUS: local_read_data = status;
-        INDEX_INFO: local_read_data = {28'd0, 4'(LANES)};
+        INDEX_INFO: local_read_data = {24'd0, REVISION, 4'(LANES)};
         default: local_read_data = '0;
       endcase
     end
@@ -325,10 +328,12 @@ module register_file #(
     if (!rst_n) begin
       run <= 1'b0;
       pixel_out <= 1'b0;
+      detector_mask <= 2'd0;
       frames_minus_one <= '0;
     end else if (control_write) begin
       run <= apb_pwdata[0];
       pixel_out <= apb_pwdata[1];
+      detector_mask <= apb_pwdata[3:2];
       frames_minus_one <= apb_pwdata[13:8];
     end
   end
@@ -336,11 +341,13 @@ module register_file #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       tdc_config_run <= 1'b0;
+      tdc_config_detector_mask <= 2'd0;
       core_config_pixel_out <= 1'b0;
       core_config_frames_minus_one <= '0;
     end else begin
       if (tdc_config_load) begin
         tdc_config_run <= run;
+        tdc_config_detector_mask <= detector_mask;
       end
       if (core_config_load) begin
         core_config_pixel_out <= pixel_out;

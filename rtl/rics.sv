@@ -33,6 +33,7 @@ module rics #(
   logic apb_rst_n;
 
   logic run;
+  logic [1:0] detector_mask;
   logic write_open;
   logic write_room;
   logic push;
@@ -72,6 +73,7 @@ module rics #(
   logic tdc_config_request;
   logic tdc_config_acknowledge;
   logic tdc_config_run;
+  logic [1:0] tdc_config_detector_mask;
   logic core_config_request;
   logic core_config_acknowledge;
   logic core_config_pixel_out;
@@ -128,6 +130,7 @@ module rics #(
     .ph_valid(ph_valid),
     .ph_ready(ph_ready),
     .run(run),
+    .detector_mask(detector_mask),
     .write_open(write_open),
     .write_room(write_room),
     .push(push),
@@ -151,7 +154,9 @@ module rics #(
     .config_request(tdc_config_request),
     .config_acknowledge(tdc_config_acknowledge),
     .config_run(tdc_config_run),
+    .config_detector_mask(tdc_config_detector_mask),
     .run(run),
+    .detector_mask(detector_mask),
     .access_request(tdc_access_request),
     .access_acknowledge(tdc_access_acknowledge),
     .access_table(tdc_access_table),
@@ -280,6 +285,7 @@ module rics #(
     .tdc_config_request(tdc_config_request),
     .tdc_config_acknowledge(tdc_config_acknowledge),
     .tdc_config_run(tdc_config_run),
+    .tdc_config_detector_mask(tdc_config_detector_mask),
     .core_config_request(core_config_request),
     .core_config_acknowledge(core_config_acknowledge),
     .core_config_pixel_out(core_config_pixel_out),

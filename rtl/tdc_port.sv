@@ -4,7 +4,9 @@ module tdc_port (
   input  logic        config_request,
   output logic        config_acknowledge,
   input  logic        config_run,
+  input  logic [1:0]  config_detector_mask,
   output logic        run,
+  output logic [1:0]  detector_mask,
   input  logic        access_request,
   output logic        access_acknowledge,
   input  logic        access_table,
@@ -47,8 +49,10 @@ module tdc_port (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
+      detector_mask <= 2'd0;
     end else if (config_start) begin
       run <= config_run;
+      detector_mask <= config_detector_mask;
     end
   end
 

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// weight table reads, counted only by the checker that tb/rics_mask_tb.sv binds into the macro
+package rics_tb_probe;
+  longint table_reads;
+endpackage
+
 module rics_tb;
 
   localparam bit [11:0] CONTROL_ADDRESS = 12'h000;
@@ -220,9 +225,55 @@ module rics_tb;
   longint line_end_cycles [$];
   longint line_end_stalls [$];
 
+  // detector mask programs
+  localparam bit [7:0] OP_RECORD = 8'h00;
+  localparam bit [7:0] OP_REPEAT = 8'h01;
+  localparam bit [7:0] OP_CONTROL = 8'h02;
+  localparam bit [7:0] OP_CONTROL_LIVE = 8'h03;
+  localparam bit [7:0] OP_WRITE_ASYNC = 8'h04;
+  localparam bit [7:0] OP_WAIT_QUEUE = 8'h05;
+  localparam bit [7:0] OP_DRAIN = 8'h06;
+  localparam bit [7:0] OP_HOLD = 8'h07;
+  localparam bit [7:0] OP_RESET = 8'h08;
+  localparam bit [7:0] OP_SNAPSHOT = 8'h09;
+  localparam bit [7:0] OP_PHOTONS = 8'h0A;
+  localparam bit [7:0] OP_PIXELS = 8'h0B;
+  localparam bit [7:0] OP_READS_MIN = 8'h0C;
+  localparam bit [7:0] OP_READS_MAX = 8'h0D;
+  localparam bit [7:0] OP_STATUS = 8'h0E;
+  localparam bit [7:0] OP_CONTROL_READ = 8'h0F;
+  localparam bit [7:0] OP_TABLE_READ = 8'h10;
+  localparam bit [7:0] OP_TRAFFIC = 8'h11;
+  localparam bit [7:0] OP_END = 8'h12;
+  localparam int PROGRAM_SIZE = 8192;
+  localparam int EXPECTED_SIZE = 2048;
+  localparam int SPLIT_SIZE = 4096;
+  localparam int MOST_OPEN_PIXELS = 64;
+  localparam string MASK_VECTORS = "tb/mask_vectors/";
+  bit [39:0] program_words [PROGRAM_SIZE];
+  bit [35:0] lower_words [EXPECTED_SIZE];
+  bit [35:0] upper_words [EXPECTED_SIZE];
+  bit [32:0] split_words [SPLIT_SIZE];
+  int split_start [MOST_OPEN_PIXELS];
+  int split_count [MOST_OPEN_PIXELS];
+  int open_pixels_expected;
+  int open_pixels_seen;
+  int program_length;
+  int expected_total;
+  int expected_index;
+  bit mask_program_on;
+  bit count_reads;
+  bit [31:0] async_control;
+  bit [31:0] base_photons;
+  bit [31:0] base_pixels;
+  longint base_reads;
+
   // port state
   bit [31:0] photon_queue [$];
   int photon_gap_percent;
+  bit photon_pause;
+  bit counting_photons;
+  int photons_counted;
   longint tdc_cycle;
   longint core_cycle;
   longint photon_stall_cycles;
@@ -553,6 +604,10 @@ module rics_tb;
       end
       return;
     end
+    if (mask_program_on) begin
+      take_mask_word(tag, data);
+      return;
+    end
     if (expected_stream.size() == 0) begin
       fail($sformatf("unexpected result word tag %0d data %h", tag, data));
       return;
@@ -633,12 +688,14 @@ module rics_tb;
       if (ph_valid && !ph_ready) photon_stall_cycles++;
       if (ph_valid && ph_ready) begin
         model_record(ph_data);
+        if (counting_photons && ph_data[31:30] == KIND_PHOTON) photons_counted++;
         if (photon_queue.size() > 0) void'(photon_queue.pop_front());
       end
     end
     if (ph_valid && !ph_ready) begin
       ph_valid <= 1'b1;
-    end else if (photon_queue.size() > 0 && (photon_gap_percent == 0 || random_below(100) >= photon_gap_percent)) begin
+    end else if (photon_queue.size() > 0 && !photon_pause &&
+                 (photon_gap_percent == 0 || random_below(100) >= photon_gap_percent)) begin
       ph_valid <= 1'b1;
       ph_data <= photon_queue[0];
     end else begin
@@ -972,8 +1029,9 @@ module rics_tb;
     expect_line_long = 0;
   endtask
 
-  task automatic pulse_reset(int which, real length_ns);
-    trim_photon_queue();
+  task automatic pulse_reset(int which, real length_ns, bit keep_queue = 0);
+    if (keep_queue) head_at_reset = 1;
+    else trim_photon_queue();
     stream_hold = 1;
     if (trace) $display("rics_tb: %0.3f ns reset %0d for %0.3f ns, head held %0d", $realtime, which, length_ns, head_at_reset);
     case (which)
@@ -1049,8 +1107,8 @@ module rics_tb;
   task automatic check_info();
     bit [31:0] info;
     apb_read(INFO_ADDRESS, info);
-    if (info[31:4] != 0 || info[3:0] < 4 || info[3:0] > 8) begin
-      fail($sformatf("INFO %h: LANES outside 4 to 8 or reserved bits set", info));
+    if (info[31:8] != 0 || info[7:4] != 1 || info[3:0] < 4 || info[3:0] > 8) begin
+      fail($sformatf("INFO %h: LANES outside 4 to 8, REVISION not 1 or reserved bits set", info));
     end
     $display("rics_tb: LANES %0d", info[3:0]);
   endtask
@@ -1552,8 +1610,8 @@ module rics_tb;
     apb_expect(LINES_INVALID_ADDRESS, 32'd0, 32'hFFFF_FFFF, "LINES_INVALID after reset");
     apb_expect(WINDOWS_ADDRESS, 32'd0, 32'hFFFF_FFFF, "WINDOWS after reset");
     apb_write(CONTROL_ADDRESS, 32'hFFFF_FFFE);
-    apb_expect(CONTROL_ADDRESS, 32'h0000_3F02, 32'hFFFF_FFFF, "CONTROL reserved bits");
-    apb_expect(CONTROL_ADDRESS | 12'h3, 32'h0000_3F02, 32'hFFFF_FFFF, "CONTROL with address bits 1:0 set");
+    apb_expect(CONTROL_ADDRESS, 32'h0000_3F0E, 32'hFFFF_FFFF, "CONTROL reserved bits");
+    apb_expect(CONTROL_ADDRESS | 12'h3, 32'h0000_3F0E, 32'hFFFF_FFFF, "CONTROL with address bits 1:0 set");
     apb_write(INFO_ADDRESS, 32'hFFFF_FFFF);
     check_info();
     for (int i = 0; i < 6; i++) begin
@@ -1571,7 +1629,7 @@ module rics_tb;
       apb_transfer(0, address, 32'd0, read_data, error, wait_cycles, aborted);
       if (error || read_data != 0) fail($sformatf("unmapped %h read %h, pslverr %0d", address, read_data, error));
     end
-    apb_expect(CONTROL_ADDRESS, 32'h0000_3F02, 32'hFFFF_FFFF, "CONTROL after unmapped writes");
+    apb_expect(CONTROL_ADDRESS, 32'h0000_3F0E, 32'hFFFF_FFFF, "CONTROL after unmapped writes");
     apb_write(CONTROL_ADDRESS, 32'd0);
     wait_config_idle();
 
@@ -2023,6 +2081,327 @@ module rics_tb;
     end
   end
 
+  // detector mask programs from python3 -m model.make_mask_vectors: port operations and the model's words
+  function automatic bit pixel_between(bit [31:0] data, bit [31:0] lower, bit [31:0] upper);
+    if (data[31:24] < lower[31:24] || data[31:24] > upper[31:24]) return 0;
+    if ($signed(data[23:12]) < $signed(lower[23:12]) || $signed(data[23:12]) > $signed(upper[23:12])) return 0;
+    if ($signed(data[11:0]) < $signed(lower[11:0]) || $signed(data[11:0]) > $signed(upper[11:0])) return 0;
+    return 1;
+  endfunction
+
+  function automatic bit pixel_split(int open_pixel, bit [31:0] data);
+    if (open_pixel >= open_pixels_expected) return 0;
+    for (int index = split_start[open_pixel]; index < split_start[open_pixel] + split_count[open_pixel]; index++) begin
+      if (split_words[index][31:0] == data) return 1;
+    end
+    return 0;
+  endfunction
+
+  // a pixel open at a mask change has a lower and an upper word, and must close as one split of its photons
+  function automatic void take_mask_word(bit [1:0] tag, bit [31:0] data);
+    bit [35:0] lower;
+    bit [35:0] upper;
+    if (expected_index >= expected_total) begin
+      fail($sformatf("unexpected result word tag %0d data %h", tag, data));
+      return;
+    end
+    lower = lower_words[expected_index];
+    upper = upper_words[expected_index];
+    expected_index++;
+    if (tag != lower[33:32]) begin
+      fail($sformatf("result word %0d: tag %0d data %h, expected tag %0d data %h", expected_index - 1, tag, data,
+                     lower[33:32], lower[31:0]));
+    end else if (tag == TAG_PIXEL && lower != upper) begin
+      $display("rics_tb: pixel open at the mask change: count %0d, A %0d, B %0d; bounds %0d to %0d, %0d to %0d, %0d to %0d",
+               data[31:24], $signed(data[11:0]), $signed(data[23:12]), lower[31:24], upper[31:24],
+               $signed(lower[11:0]), $signed(upper[11:0]), $signed(lower[23:12]), $signed(upper[23:12]));
+      if (!pixel_between(data, lower[31:0], upper[31:0])) begin
+        fail($sformatf("result word %0d: pixel %h open at the mask change is not between %h and %h", expected_index - 1,
+                       data, lower[31:0], upper[31:0]));
+      end
+      if (!pixel_split(open_pixels_seen, data)) begin
+        fail($sformatf("result word %0d: pixel %h open at the mask change matches no split of its photons between the masks",
+                       expected_index - 1, data));
+      end
+      open_pixels_seen++;
+    end else if (lower[34] ? data[31:16] != lower[31:16] : data != lower[31:0]) begin
+      fail($sformatf("result word %0d: tag %0d data %h, expected %h", expected_index - 1, tag, data, lower[31:0]));
+    end
+  endfunction
+
+  task automatic wait_records_taken();
+    wait_input_idle(100.0e3 + 25.0 * photon_queue.size());
+  endtask
+
+  task automatic wait_queue(int most);
+    realtime start;
+    start = $realtime;
+    while (photon_queue.size() > most) begin
+      @(posedge clk_tdc);
+      if ($realtime - start > 100.0e3) begin
+        fail($sformatf("photon port stalled with %0d records waiting", photon_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_program_words(int words);
+    realtime start;
+    wait_records_taken();
+    start = $realtime;
+    while (expected_index < words) begin
+      #(100);
+      if ($realtime - start > 200.0e3) begin
+        fail($sformatf("result word %0d never arrived, %0d expected", expected_index, words));
+        expected_index = words;
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_table_reads(longint reads, longint least, longint most);
+    if (reads < least) fail($sformatf("%0d table reads, expected at least %0d", reads, least));
+    if (reads > most) fail($sformatf("%0d table reads, expected at most %0d", reads, most));
+  endtask
+
+  // reset in mid-traffic with an access in the first cycle after the release
+  task automatic reset_point(bit [31:0] data);
+    int which;
+    bit first_write;
+    bit [31:0] written;
+    bit [31:0] read_data;
+    bit error;
+    int wait_cycles;
+    bit aborted;
+    bit [31:0] photons_before;
+    longint reads_before;
+    which = int'(data[1:0]);
+    first_write = data[2];
+    written = {16'd0, data[31:16]};
+
+    // clk_tdc keeps RUN and the mask through presetn until CONTROL = 0 reaches it
+    if (which == 2) begin
+      photon_pause = 1;
+      repeat (8) @(posedge clk_tdc);
+      apb_read(PHOTONS_ADDRESS, photons_before);
+      reads_before = rics_tb_probe::table_reads;
+      photons_counted = 0;
+      counting_photons = 1;
+      photon_pause = 0;
+    end
+
+    #(real'(data[15:4]) + random_below(100) / 100.0);
+    pulse_reset(which, RESET_NS, which == 2);
+    counting_photons = 0;
+    if (first_write) begin
+      apb_transfer(1, CONTROL_ADDRESS, written, read_data, error, wait_cycles, aborted);
+      if (error || aborted || wait_cycles > 4) begin
+        fail($sformatf("CONTROL write in the first cycle after reset %0d: pslverr %0d, %0d wait cycles", which, error,
+                       wait_cycles));
+      end
+    end else begin
+      case (which)
+        0: begin
+          apb_transfer(0, PHOTONS_ADDRESS, 32'd0, read_data, error, wait_cycles, aborted);
+          if (wait_cycles > 80) fail("PHOTONS read right after rst_tdc_n took too long");
+          if (!error && read_data > 1) fail($sformatf("PHOTONS %0d right after rst_tdc_n", read_data));
+        end
+        1: begin
+          apb_transfer(0, LINES_VALID_ADDRESS, 32'd0, read_data, error, wait_cycles, aborted);
+          if (wait_cycles > 80) fail("LINES_VALID read right after rst_core_n took too long");
+          if (!error && read_data != 0) fail($sformatf("LINES_VALID %0d right after rst_core_n", read_data));
+        end
+        default: begin
+          apb_transfer(0, CONTROL_ADDRESS, 32'd0, read_data, error, wait_cycles, aborted);
+          if (error || aborted || read_data != 0 || wait_cycles > 4) begin
+            fail($sformatf("first CONTROL read after presetn: data %h, pslverr %0d, %0d wait cycles", read_data,
+                           error, wait_cycles));
+          end
+        end
+      endcase
+    end
+
+    if (which == 2) begin
+      apb_read(PHOTONS_ADDRESS, read_data);
+      if (read_data - photons_before < photons_counted) begin
+        fail($sformatf("PHOTONS rose by %0d around presetn, but %0d photons were accepted before its release",
+                       read_data - photons_before, photons_counted));
+      end
+      // RUN stops acceptance a cycle after the cleared mask arrives, so one photon may be read then
+      if (!first_write) begin
+        wait_records_taken();
+        if (count_reads) check_table_reads(rics_tb_probe::table_reads - reads_before, 0, 1);
+        apb_write(CONTROL_ADDRESS, written);
+      end
+    end
+    recover_after_reset();
+  endtask
+
+  // counters and table reads since the last snapshot
+  task automatic take_snapshot();
+    wait_records_taken();
+    apb_read(PHOTONS_ADDRESS, base_photons);
+    apb_read(PIXELS_ADDRESS, base_pixels);
+    base_reads = rics_tb_probe::table_reads;
+  endtask
+
+  task automatic expect_count(bit [11:0] address, bit [31:0] base, bit [31:0] expected, string name);
+    bit [31:0] value;
+    wait_records_taken();
+    apb_read(address, value);
+    if (value - base != expected) fail($sformatf("%s rose by %0d, expected %0d", name, value - base, expected));
+  endtask
+
+  task automatic expect_status(bit [7:0] mask, bit [7:0] expected);
+    bit [31:0] status;
+    wait_records_taken();
+    #(1000);
+    apb_read(STATUS_ADDRESS, status);
+    if ((status[7:0] & mask) != expected) fail($sformatf("STATUS %h, expected %h under mask %h", status, expected, mask));
+    apb_write(STATUS_ADDRESS, {24'd0, mask});
+  endtask
+
+  task automatic write_control_async();
+    apb_write(CONTROL_ADDRESS, async_control);
+  endtask
+
+  task automatic run_program();
+    bit [7:0] operation;
+    bit [31:0] data;
+    int repeat_count;
+    repeat_count = 1;
+    for (int index = 0; index < program_length; index++) begin
+      operation = program_words[index][39:32];
+      data = program_words[index][31:0];
+      case (operation)
+        OP_RECORD: begin
+          for (int count = 0; count < repeat_count; count++) photon_queue.push_back(data);
+          repeat_count = 1;
+        end
+        OP_REPEAT: repeat_count = int'(data);
+        OP_CONTROL: begin
+          wait_records_taken();
+          apb_write(CONTROL_ADDRESS, data);
+          wait_config_idle();
+        end
+        OP_CONTROL_LIVE: begin
+          apb_write(CONTROL_ADDRESS, data);
+          wait_config_idle();
+        end
+        OP_WRITE_ASYNC: begin
+          async_control = data;
+          fork
+            write_control_async();
+          join_none
+        end
+        OP_WAIT_QUEUE: wait_queue(int'(data));
+        OP_DRAIN: wait_program_words(int'(data));
+        OP_HOLD: stream_hold = 1;
+        OP_RESET: reset_point(data);
+        OP_SNAPSHOT: take_snapshot();
+        OP_PHOTONS: expect_count(PHOTONS_ADDRESS, base_photons, data, "PHOTONS");
+        OP_PIXELS: expect_count(PIXELS_ADDRESS, base_pixels, data, "PIXELS");
+        OP_READS_MIN, OP_READS_MAX: begin
+          wait_records_taken();
+          if (count_reads) begin
+            if (operation == OP_READS_MIN) check_table_reads(rics_tb_probe::table_reads - base_reads, longint'(data), 1 << 40);
+            else check_table_reads(rics_tb_probe::table_reads - base_reads, 0, longint'(data));
+          end
+        end
+        OP_STATUS: expect_status(data[7:0], data[15:8]);
+        OP_CONTROL_READ: apb_expect(CONTROL_ADDRESS, data, 32'hFFFF_FFFF, "CONTROL");
+        OP_TABLE_READ: begin
+          apb_expect(TABLE_ADDRESS | 12'(data << 2), vector_weights[data[8:0]], 32'hFFFF_FFFF,
+                     $sformatf("table entry %0d", data));
+        end
+        OP_TRAFFIC: begin
+          set_ready_random(int'(data[7:0]));
+          photon_gap_percent = int'(data[15:8]);
+        end
+        OP_END: begin
+          if (expected_index != expected_total) fail($sformatf("%0d of %0d result words seen", expected_index, expected_total));
+          return;
+        end
+        default: begin
+          fail($sformatf("unknown operation %h at %0d", operation, index));
+          return;
+        end
+      endcase
+    end
+    fail("the program has no end");
+  endtask
+
+  function automatic bit load_program(string name);
+    int file;
+    string path;
+    path = {MASK_VECTORS, name, ".hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("%s is missing: run python3 -m model.make_mask_vectors", path));
+      return 0;
+    end
+    $fclose(file);
+    for (int index = 0; index < PROGRAM_SIZE; index++) program_words[index] = {OP_END, 32'd0};
+    $readmemh(path, program_words);
+    $readmemh({MASK_VECTORS, name, "_lower.hex"}, lower_words);
+    $readmemh({MASK_VECTORS, name, "_upper.hex"}, upper_words);
+    $readmemh({MASK_VECTORS, "weights.hex"}, vector_weights);
+    open_pixels_expected = 0;
+    open_pixels_seen = 0;
+    path = {MASK_VECTORS, name, "_splits.hex"};
+    file = $fopen(path, "r");
+    for (int index = 0; index < SPLIT_SIZE; index++) split_words[index] = '0;
+    if (file != 0) begin
+      $fclose(file);
+      $readmemh(path, split_words);
+      for (int index = 0; index < SPLIT_SIZE && open_pixels_expected < MOST_OPEN_PIXELS; index++) begin
+        if (split_words[index][32]) begin
+          split_start[open_pixels_expected] = index + 1;
+          split_count[open_pixels_expected] = int'(split_words[index][31:0]);
+          open_pixels_expected++;
+        end
+      end
+    end
+    program_length = 0;
+    expected_index = 0;
+    for (int index = 0; index < PROGRAM_SIZE; index++) begin
+      if (program_words[index][39:32] == OP_END) begin
+        program_length = index + 1;
+        expected_total = int'(program_words[index][31:0]);
+        break;
+      end
+    end
+    $display("rics_tb: mask program %s, %0d operations, %0d expected result words", name, program_length, expected_total);
+    return program_length > 0;
+  endfunction
+
+  // one program from reset, with the weight table of the vectors
+  task automatic test_mask(string name);
+    if (!load_program(name)) return;
+    apb_expect(CONTROL_ADDRESS, 32'd0, 32'hFFFF_FFFF, "CONTROL after reset");
+    for (int entry = 0; entry < 512; entry++) write_table_entry(entry, vector_weights[entry]);
+    mask_program_on = 1;
+    run_program();
+    mask_program_on = 0;
+    if (open_pixels_seen != open_pixels_expected) begin
+      fail($sformatf("%0d pixels open at a mask change, %0d expected", open_pixels_seen, open_pixels_expected));
+    end
+  endtask
+
+  // every program but count_limit, each after all three resets
+  task automatic test_masks();
+    string names [10];
+    names = '{"detector0", "detector1", "both", "table_enable", "stopped", "running", "reset_tdc", "reset_core",
+              "reset_apb", "registers"};
+    foreach (names[index]) begin
+      if (index > 0) begin
+        power_on();
+        check_info();
+      end
+      test_mask(names[index]);
+    end
+  endtask
+
   // main sequence
   initial begin
     real watchdog_ns;
@@ -2064,6 +2443,15 @@ module rics_tb;
     stream_expected_total = 0;
     stream_seen_total = 0;
     photon_gap_percent = 0;
+    photon_pause = 0;
+    counting_photons = 0;
+    photons_counted = 0;
+    mask_program_on = 0;
+    open_pixels_expected = 0;
+    open_pixels_seen = 0;
+    expected_index = 0;
+    expected_total = 0;
+    rics_tb_probe::table_reads = 0;
     ready_mode = 0;
     ready_percent = 100;
     ready_force_edges = 0;
@@ -2093,6 +2481,7 @@ module rics_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
+    count_reads = $test$plusargs("table_reads");
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
     for (int i = 0; i < test_name.len(); i++) random_state = (random_state * 33) ^ 32'(test_name[i]);
@@ -2109,7 +2498,7 @@ module rics_tb;
              apb_period);
     clocks_set = 1;
 
-    watchdog_ns = (test_name == "workload" || test_name == "overflow") ? 30.0e6 : 8.0e6;
+    watchdog_ns = (test_name == "workload" || test_name == "overflow" || test_name == "mask_count_limit") ? 30.0e6 : 8.0e6;
     fork
       begin
         #(watchdog_ns);
@@ -2134,7 +2523,11 @@ module rics_tb;
       "resets_min": test_resets_min();
       "overflow": test_overflow();
       "vectors": test_vectors();
-      default: fail($sformatf("unknown test %s", test_name));
+      "mask": test_masks();
+      default: begin
+        if (test_name.substr(0, 4) == "mask_") test_mask(test_name.substr(5, test_name.len() - 1));
+        else fail($sformatf("unknown test %s", test_name));
+      end
     endcase
     wait_drained(2.0e6);
     if (expected_stream.size() != 0 || expected_lags.size() != 0) fail("expected words left over");
@@ -2142,6 +2535,7 @@ module rics_tb;
     if (error_count > MAX_SHOWN_ERRORS) $display("rics_tb: %0d more errors not shown", error_count - MAX_SHOWN_ERRORS);
     $display("rics_tb: %0d pixel stream words, %0d correlation words, %0d full dumps, %0d errors",
              stream_words_seen, lag_words_seen, dumps_seen, error_count);
+    if (count_reads) $display("rics_tb: %0d table reads", rics_tb_probe::table_reads);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
