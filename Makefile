@@ -13,7 +13,7 @@ FLOW_SCRIPTS := flow/settings.tcl flow/lib.tcl
 # a stage runs again only when the content of one of its inputs changes
 stamp = @mkdir -p $(FLOW)/stamps $(FLOW)/logs; md5sum $(1) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-.PHONY: synth floorplan pdn place reports check-floorplan clean-flow scan cts route-plan route eco final gds final-reports loop-slack skew-table hold-share scan-sim reset-sim all-flow views signoff FORCE
+.PHONY: synth floorplan pdn place reports check-floorplan check-floorplan-final checks clean-flow scan cts route-plan route eco final gds final-reports loop-slack skew-table hold-share scan-sim reset-sim all-flow views signoff FORCE
 .DELETE_ON_ERROR:
 .SECONDARY: $(FLOW)/stamps/report_func.md5 $(FLOW)/stamps/report_shift.md5
 
@@ -31,7 +31,7 @@ $(FLOW)/1_synth.v: $(FLOW)/stamps/synth.md5
 	TMPDIR=/tmp yosys -c flow/synth.tcl > $(FLOW)/logs/1_synth.log 2>&1
 
 $(FLOW)/stamps/floorplan.md5: $(FLOW)/1_synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/pins.tcl constraints/func.sdc $(FLOW_SCRIPTS))
+	$(call stamp,$< flow/floorplan.tcl flow/spares.tcl flow/pins.tcl constraints/func.sdc $(FLOW_SCRIPTS))
 $(FLOW)/2_floorplan.odb: $(FLOW)/stamps/floorplan.md5
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW)/logs/2_floorplan.log 2>&1
 
@@ -137,7 +137,11 @@ reset-sim: $(FLOW)/final.odb
 
 # every result from the committed files
 all-flow: $(FLOW)/final.gds reports final-reports
-	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan
+
+# the own checks of the routed block, the pool's floorplan check on the placed and on the final database, and the
+# mask bench on the routed netlist
+checks: all-flow
+	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan check-floorplan-final mask-bench-netlist
 
 # hand-off views: abstract, netlist and GDS, then parasitics and the timing model of each grade one corner a session,
 # then the constraints of each grade, mode and corner with every mean-arrival reference resolved
@@ -171,11 +175,10 @@ freeze-pins:
 	git show $(PIN_RELEASE):doc/pins.rst | tclsh flow/freeze_pins.tcl > flow/pins.tcl.new
 	mv flow/pins.tcl.new flow/pins.tcl
 
-# the whole sign-off: the release layout with its own checks, ECO 1 on it with the same checks, then each grade of
-# both databases side by side, each run in its own folder and recording its own rows in runs/signoff.csv; the
-# time of each part goes to build/signoff/times.txt
+# the whole sign-off: the release layout with its own checks and views, then the sign-off run of each grade and
+# the trial metal-only change on the release database side by side, each in its own folder; each grade records its
+# own rows in runs/signoff.csv, and the time of each part goes to build/signoff/times.txt
 SIGNOFF_JOBS ?= 4
-SIGNOFF_NAMES := $(GRADES) $(addsuffix _eco1,$(GRADES))
 # the command runs even when an own check failed, and make then fails after it
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff:
@@ -185,27 +188,25 @@ signoff:
 	: > $$times; \
 	part() { echo "$$1: $$(( ($$(date +%s) - $$2 + 30) / 60 )) min" >> $$times; }; \
 	start=$$(date +%s); \
-	$(MAKE) -k all-flow views picture || status=1; \
+	$(MAKE) all-flow || status=1; \
+	part "flow from synthesis to GDS" $$start; \
+	start=$$(date +%s); \
+	$(MAKE) -k checks views picture || status=1; \
 	$(MAKE) -k check-views pin-order || status=1; \
-	part "release flow, own checks and views" $$start; \
-	start=$$(date +%s); \
-	$(MAKE) eco1-gds || status=1; \
-	part "ECO 1 copy, synthesis, script and GDS" $$start; \
-	start=$$(date +%s); \
-	$(MAKE) -k eco1-checks || status=1; \
-	$(MAKE) -k eco1-views eco1-picture eco1-new-paths || status=1; \
-	part "ECO 1 own checks and views" $$start; \
+	part "own checks and views" $$start; \
 	start=$$(date +%s); \
 	pids=""; \
-	for name in $(SIGNOFF_NAMES); do \
+	for name in $(GRADES); do \
 	  signoff run signoff/$$name.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/$$name $(SIGNOFF_FLAGS) \
 	    > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
 	  sleep 60; \
 	done; \
+	$(MAKE) trial-signoff > build/signoff/trial.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	part "four sign-off runs side by side" $$start; \
-	for name in $(SIGNOFF_NAMES); do tail -n 3 build/signoff/$$name.log; done; \
-	case "$(SIGNOFF_FLAGS)" in *--record*) for name in $(SIGNOFF_NAMES); do \
+	part "sign-off of both grades and the trial metal-only change, side by side" $$start; \
+	for name in $(GRADES); do tail -n 3 build/signoff/$$name.log; done; \
+	tail -n 5 build/signoff/trial.log; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) for name in $(GRADES); do \
 	  grep -q "^$$name,period_ns," runs/signoff.csv || { echo "runs/signoff.csv has no rows of $$name"; status=1; }; \
 	done;; esac; \
 	cat $$times; \
@@ -214,6 +215,21 @@ signoff:
 
 check-floorplan: $(FLOW)/4_place.odb
 	$(OPENROAD) flow/check_floorplan.tcl
+check-floorplan-final: $(FLOW)/final.odb
+	DATABASE=$(FLOW)/final.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# the pool's check seen to fail: one database with a spare moved by two sites, one with a tie net of 8 loads
+.PHONY: spare-faults
+spare-faults: $(FLOW)/4_place.odb
+	$(OPENROAD) tests/spare_faults.tcl > $(FLOW)/logs/spare_faults.log 2>&1
+	status=0; \
+	for fault in "spare_moved:every spare cell at its planned place" "spare_tie8:every spare tie net"; do \
+	  name=$${fault%%:*}; \
+	  DATABASE=$(FLOW)/$$name.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW)/logs/check_$$name.log 2>&1 && status=1; \
+	  grep "^FAIL" $(FLOW)/logs/check_$$name.log; \
+	  grep -q "^FAIL  $${fault#*:}" $(FLOW)/logs/check_$$name.log || { echo "$$name: no failure of $${fault#*:}"; status=1; }; \
+	done; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(FLOW)/stamps $(FLOW)/logs $(FLOW)/reports $(FLOW)/*.odb $(FLOW)/*.v $(FLOW)/*.txt $(FLOW)/abc.constr \
@@ -249,7 +265,10 @@ picture: $(FLOW)/final.odb
 	$(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 	PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 
-# ECO 1 on the routed release database; a run that only checks a finished database leaves it out
-ifneq ($(FLOW_STAGES),no)
-include eco/eco1/eco1.mk
+# the mask bench outside sign-off, and the trial metal-only change on the routed database
+ifneq ($(wildcard tests/mask_bench.mk),)
+include tests/mask_bench.mk
+endif
+ifneq ($(wildcard tests/trial_eco.mk),)
+include tests/trial_eco.mk
 endif

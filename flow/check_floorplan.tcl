@@ -239,5 +239,225 @@ foreach bus {scan_in scan_out} {
 }
 check [expr {[llength $missing] == 0}] "scan ports present ([llength $missing] missing)"
 
+# spare pool, against the plan that the floorplan stage wrote
+set plan_file $build/reports/2_floorplan_spares.txt
+set planned_clusters {}
+set planned_cells {}
+if {[file exists $plan_file]} {
+  set file [open $plan_file]
+  gets $file
+  while {[gets $file line] > 0} { dict set planned_clusters [lindex $line 0] [lrange $line 1 end] }
+  gets $file
+  while {[gets $file line] >= 0} { dict set planned_cells [lindex $line 0] [lrange $line 1 end] }
+  close $file
+}
+check [expr {[dict size $planned_clusters] > 0 && [dict size $planned_cells] > 0}] "spare plan $plan_file: [dict size $planned_clusters] clusters, [dict size $planned_cells] cells"
+
+set spares {}
+set unnamed {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {[regexp {^(spare_[a-z][0-9]+)_([a-z]+)[0-9]+$} [$inst getName] -> cluster kind]} {
+    dict set spares [$inst getName] [list $inst $cluster $kind]
+  } else {
+    lappend unnamed [$inst getName]
+  }
+}
+set clusters [lsort -unique [lmap entry [dict values $spares] { lindex $entry 1 }]]
+check [expr {$clusters eq [lsort [dict keys $planned_clusters]] && [llength $unnamed] == 0}] \
+  "[llength $clusters] spare clusters, [dict size $planned_clusters] planned ([llength $unnamed] spare cells outside a cluster's names)"
+set missing [lmap name [dict keys $planned_cells] { expr {[dict exists $spares $name] ? [continue] : $name} }]
+set extra [lmap name [dict keys $spares] { expr {[dict exists $planned_cells $name] ? [continue] : $name} }]
+check [expr {[llength $missing] == 0 && [llength $extra] == 0}] "[dict size $spares] spare cells, [dict size $planned_cells] planned ([llength $missing] missing, [llength $extra] not planned[expr {[llength $missing] ? ", first missing [lindex $missing 0]" : ""}])"
+
+# kinds, places, fixed state and dont_touch of each cell
+set wrong_kinds {}
+foreach cluster $clusters {
+  set found {}
+  dict for {name entry} $spares {
+    lassign $entry inst owner kind
+    if {$owner eq $cluster} { dict lappend found $kind [[$inst getMaster] getName] }
+  }
+  set flops [expr {[dict exists $planned_clusters $cluster] ? [llength [lrange [dict get $planned_clusters $cluster] 3 end]] : 1}]
+  foreach {kind master count} $spare_kinds {
+    if {$kind eq "flop"} { set count $flops }
+    if {![dict exists $found $kind] || [dict get $found $kind] ne [lrepeat $count $master]} { lappend wrong_kinds "$cluster $kind" }
+    dict unset found $kind
+  }
+  if {[dict size $found]} { lappend wrong_kinds "$cluster [dict keys $found]" }
+}
+check [expr {[llength $wrong_kinds] == 0}] "kinds and masters of every cluster ([llength $wrong_kinds] wrong[expr {[llength $wrong_kinds] ? ", first [lindex $wrong_kinds 0]" : ""}])"
+set moved {}
+set loose {}
+set touchable {}
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  if {[dict exists $planned_cells $name]} {
+    lassign [dict get $planned_cells $name] master x y orient
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs([microns $inst_x] - $x) > 0.005 || abs([microns $inst_y] - $y) > 0.005 || [$inst getOrient] ne $orient} {
+      lappend moved [format "%s at (%.2f %.2f) %s, planned (%.2f %.2f) %s" $name [microns $inst_x] [microns $inst_y] [$inst getOrient] $x $y $orient]
+    }
+  }
+  if {[$inst getPlacementStatus] ne "FIRM"} { lappend loose "$name [$inst getPlacementStatus]" }
+  # a dont_touch flip-flop would stop the tree builder
+  if {$kind ne "flop" && ![$inst isDoNotTouch]} { lappend touchable $name }
+}
+check [expr {[llength $moved] == 0}] "every spare cell at its planned place ([llength $moved] moved[expr {[llength $moved] ? ", first [lindex $moved 0]" : ""}])"
+check [expr {[llength $loose] == 0}] "every spare cell fixed ([llength $loose] not[expr {[llength $loose] ? ", first [lindex $loose 0]" : ""}])"
+check [expr {[llength $touchable] == 0}] "every spare cell but the flip-flops dont_touch ([llength $touchable] not[expr {[llength $touchable] ? ", first [lindex $touchable 0]" : ""}])"
+
+# tie nets: at most spare_tie_loads inputs each, and every data input of a cluster on one of its tie nets
+set heavy {}
+set untied {}
+set most 0
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  switch $kind {
+    tie {
+      set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+      set loads [expr {$net eq "NULL" ? 0 : [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]}]
+      set most [expr {max($most, $loads)}]
+      if {$net eq "NULL" || $loads > $spare_tie_loads || [$net getName] ne [string map {_tie _low} $name] || ![$net isDoNotTouch]} { lappend heavy "$name $loads" }
+    }
+    diode {}
+    default {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || ($kind eq "flop" && [[$iterm getMTerm] getName] ne "D")} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match ${cluster}_low* [$net getName]]} { lappend untied "$name/[[$iterm getMTerm] getName]" }
+      }
+    }
+  }
+}
+check [expr {[llength $heavy] == 0}] "every spare tie net dont_touch with at most $spare_tie_loads loads, most $most ([llength $heavy] not[expr {[llength $heavy] ? ", first [lindex $heavy 0]" : ""}])"
+check [expr {[llength $untied] == 0}] "every spare data input tied low in its cluster ([llength $untied] not[expr {[llength $untied] ? ", first [lindex $untied 0]" : ""}])"
+
+# every standard cell within spare_reach of a cluster's centre
+set boxes {}
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  set box [$inst getBBox]
+  if {![dict exists $boxes $cluster]} { dict set boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+  lassign [dict get $boxes $cluster] x0 y0 x1 y1
+  dict set boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set centres {}
+dict for {cluster box} $boxes {
+  lassign $box x0 y0 x1 y1
+  lappend centres [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]
+}
+set worst 0.0
+set worst_cell ""
+set far 0
+set counted 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] getType] ni {CORE CORE_ANTENNACELL} || [string match spare_* [$inst getName]]} continue
+  lassign [center $inst] x y
+  set nearest inf
+  foreach {centre_x centre_y} $centres { set nearest [expr {min($nearest, abs($x - $centre_x) + abs($y - $centre_y))}] }
+  incr counted
+  if {$nearest > $spare_reach} { incr far }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [$inst getName]
+  }
+}
+check [expr {[llength $centres] > 0 && $far == 0}] [format "%d standard cells within %.0f um of a spare cluster, farthest %.1f um (%s), %d beyond" $counted $spare_reach $worst $worst_cell $far]
+
+# clock root and gating of a pin through the tree's buffers, and the net that drives a pin through buffers
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [list [[lindex [$net getBTerms] 0] getName] free] }
+    set driver [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+    if {[llength $driver] != 1} { return {none free} }
+    set inst [[lindex $driver 0] getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { return [list [lindex [clock_root [$inst findITerm CLK]] 0] gated] }
+    if {![is_buffer [$inst getMaster]]} { return {none free} }
+    set net [[$inst findITerm A] getNet]
+  }
+  return {none free}
+}
+proc reset_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
+    if {[llength $driver] != 1 || ![is_buffer [[[lindex $driver 0] getInst] getMaster]]} { return $net }
+    set net [[[[lindex $driver 0] getInst] findITerm A] getNet]
+  }
+  return NULL
+}
+
+# the reset that most registers of each clock share, constants aside
+set domain_resets {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm RESET_B] eq "NULL" || [$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} continue
+  set root [reset_root [$inst findITerm RESET_B]]
+  if {$root eq "NULL"} continue
+  set drivers [lmap iterm [$root getITerms] { expr {[$iterm isOutputSignal] ? [[[$iterm getInst] getMaster] getName] : [continue]} }]
+  if {[lindex $drivers 0] in [list [lindex $tie_high 0] [lindex $tie_low 0]]} continue
+  dict incr domain_resets [list [lindex [clock_root [$inst findITerm CLK]] 0] [$root getName]]
+}
+set wrong_flops {}
+set spare_domain {}
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  if {$kind ne "flop"} continue
+  lassign [clock_root [$inst findITerm CLK]] clock gating
+  dict set spare_domain $name $clock
+  set planned [expr {[dict exists $planned_clusters $cluster] ? [lindex [dict get $planned_clusters $cluster] 3+[string index $name end]] : ""}]
+  set reset [reset_root [$inst findITerm RESET_B]]
+  set expected [lindex [lsort -stride 2 -index 1 -integer -decreasing [dict filter $domain_resets script {key count} { expr {[lindex $key 0] eq $clock} }]] 0 1]
+  if {$clock ne $planned || $gating ne "free" || $reset eq "NULL" || [$reset getName] ne $expected} {
+    lappend wrong_flops "$name on $clock ($gating), planned $planned, reset [expr {$reset eq "NULL" ? "none" : [$reset getName]}], domain's $expected"
+  }
+}
+check [expr {[dict size $spare_domain] > 0 && [llength $wrong_flops] == 0}] "[dict size $spare_domain] spare flip-flops on their planned clock, ungated, on its domain's reset ([llength $wrong_flops] not[expr {[llength $wrong_flops] ? ", first [lindex $wrong_flops 0]" : ""}])"
+
+# near the registers that ECO 1 touched, enough for a change of its size
+set eco_registers {
+  u_registers.detector_mask* u_registers.tdc_config_detector_mask* u_tdc_port.detector_mask*
+  u_binner.stage1_photon* u_binner.pin_enable* {u_registers.apb_prdata\[[234]\]*}
+}
+set eco_reach 150
+set eco_needs {gates 36 mux 7 flops 6 buffers 3}
+set eco_places {}
+set unmatched {}
+foreach pattern $eco_registers {
+  set matched 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [string map {\\ {}} [$inst getName]]] || [$inst findITerm CLK] eq "NULL"} continue
+    lappend eco_places [center $inst]
+    incr matched
+  }
+  if {!$matched} { lappend unmatched $pattern }
+}
+check [expr {[llength $unmatched] == 0}] "[llength $eco_places] registers that ECO 1 touched ([llength $unmatched] patterns unmatched[expr {[llength $unmatched] ? ", first [lindex $unmatched 0]" : ""}])"
+set near {gates 0 mux 0 flops 0 buffers 0}
+dict for {name entry} $spares {
+  lassign $entry inst cluster kind
+  lassign [center $inst] x y
+  set nearest inf
+  foreach place $eco_places { set nearest [expr {min($nearest, abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]))}] }
+  if {$nearest > $eco_reach} continue
+  if {$kind in {inv nand nor aoi mux xor}} { dict incr near gates }
+  if {$kind eq "mux"} { dict incr near mux }
+  if {$kind eq "buf"} { dict incr near buffers }
+  if {$kind eq "flop" && [dict get $spare_domain $name] in {pclk clk_tdc}} { dict incr near flops }
+}
+set short [lmap {what count} $eco_needs { expr {[dict get $near $what] >= $count ? [continue] : $what} }]
+check [expr {[llength $eco_places] > 0 && [llength $short] == 0}] "within $eco_reach um of ECO 1's registers: [dict get $near gates] spare gates (36), [dict get $near mux] MUX2 (7), [dict get $near flops] pclk and clk_tdc flip-flops (6), [dict get $near buffers] buffers (3)"
+
+# starting utilization with the pool, from the floorplan stage
+set pool_limit 52.5
+set pool_utilization ""
+if {[file exists $build/reports/2_floorplan_utilization.txt]} {
+  set file [open $build/reports/2_floorplan_utilization.txt]
+  regexp {([0-9.]+)% with it} [read $file] -> pool_utilization
+  close $file
+}
+check [expr {$pool_utilization ne "" && $pool_utilization < $pool_limit}] "starting utilization with the spare pool ${pool_utilization}%, below $pool_limit%"
+
 puts "$failures failed"
 exit [expr {$failures > 0}]

@@ -30,13 +30,6 @@ set least_height [expr {2 * ($macro_height + $halo_pin_edge) + 100}]
 if {$core_height < $least_height} { error "core height $core_height um is below the macro rows' $least_height um" }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-set starting_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-file mkdir $build/reports
-set report [open $build/reports/2_floorplan_utilization.txt w]
-puts $report [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" $cell_area $macro_area $core_width $core_height]
-puts $report [format "starting utilization %.2f%%, target %.0f%%" $starting_utilization [expr {100 * $utilization}]]
-close $report
-puts [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%%" $cell_area $macro_area $core_width $core_height $starting_utilization]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -80,5 +73,23 @@ foreach {name layer x y width height} $frozen_pins {
 }
 set unplaced [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getFirstPinPlacementStatus] ne "NONE" ? [continue] : [$bterm getName]} }]
 if {[llength $unplaced]} { error "ports without a frozen pin: $unplaced" }
+
+# spare pool, then the starting utilization with and without it, over the outline's core as frozen with the RTL
+# (the 52% target's measure) and over the rows' core, which ends at the last whole row
+source flow/spares.tcl
+set core_area [expr {$core_width * $core_height}]
+set row_core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set used [expr {$cell_area + $macro_area}]
+set lines [list \
+  [format "cells %.0f um2, spare pool %.0f um2 (%d clusters, %d cells), macros %.0f um2, core %.2f x %.2f um" \
+    $cell_area $spare_area [dict size $spare_centres] [llength $spare_cells] $macro_area $core_width $core_height] \
+  [format "starting utilization %.2f%% without the spare pool, %.2f%% with it, target %.0f%%" \
+    [expr {100 * $used / $core_area}] [expr {100 * ($used + $spare_area) / $core_area}] [expr {100 * $utilization}]] \
+  [format "over the rows' core of %.2f x %.2f um: %.2f%% without the spare pool, %.2f%% with it" \
+    [microns [$core dx]] [microns [$core dy]] [expr {100 * $used / $row_core_area}] [expr {100 * ($used + $spare_area) / $row_core_area}]]]
+set report [open $build/reports/2_floorplan_utilization.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]
 
 save_stage 2_floorplan

@@ -9,7 +9,12 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
+# global_connect passes over dont_touch cells, so the spares are released for it
+set block [ord::get_db_block]
+set spares [lmap inst [$block getInsts] { expr {[$inst isDoNotTouch] ? $inst : [continue]} }]
+foreach inst $spares { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $spares { $inst setDoNotTouch 1 }
 set_voltage_domain -name Core -power VDD -ground VSS
 
 # core grid: Metal1 rails, horizontal Metal5 straps over the rows and vertical TopMetal1 straps,
@@ -18,7 +23,6 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # stack to TopMetal1 wherever a Metal5 strap of either net lies in its path (PDN-0178, PDN-0179).
 # Each Metal5 strap therefore sits in the middle of a row, between two rails, and every rail keeps
 # its stacks, which pass through no strap.
-set block [ord::get_db_block]
 set core_bottom [microns [[$block getCoreArea] yMin]]
 set rows [$block getRows]
 set row_height [microns [[[lindex $rows 0] getSite] getHeight]]

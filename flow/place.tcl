@@ -47,17 +47,19 @@ foreach name {scan_en scan_mode} {
   insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name ${name}_buffer -net_name ${name}_buffered
 }
 
-# one tie cell near each load
+# one tie cell near each load; the spare ties and their nets are dont_touch, so this leaves them with their cluster
 foreach tie [list $tie_high $tie_low] {
   lassign $tie cell port
   set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
   repair_tie_fanout -separation $tie_separation $library/$cell/$port
 }
 
-# then one tie cell serves up to tie_fanout loads of its kind that lie within tie_reach of the first of them
+# then one tie cell serves up to tie_fanout loads of its kind that lie within tie_reach of the first of them;
+# the spare ties keep their own loads
 proc tie_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
     if {$master in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]} { dict lappend found $master $inst }
   }

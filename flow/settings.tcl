@@ -83,6 +83,40 @@ set south_row {weights r0 r1 r2}
 set north_orient R0
 set south_orient MX
 
+# spare cells for metal-only changes, in clusters at fixed places. A cluster serves every cell within 250 um
+# (Manhattan, centre to centre), and the plan keeps 40 um of that in hand. In the channel (442 um high) a row
+# of clusters runs 145 um either side of the trunk, the rows staggered by half their pitch, so a cell on the
+# channel's edge lies within 76 um plus half the pitch of a cluster and a cell on the trunk within 145 um plus
+# a quarter of it: a pitch of at most 260 um keeps both within 210 um (217 um at the east end, where the south
+# row stops half a pitch short). A free end of a macro row (208 um high) has one line of clusters along its
+# middle, at most 212 um apart (104 um plus half of that).
+set spare_reach 250
+set spare_row_offset 145
+set spare_pitch 260
+set spare_end_pitch 212
+set spare_trunk_clearance 20
+# ECO 1's registers lay along the channel's south edge, 130 to 735 um from the west end, so there the south
+# row runs at half its pitch, and its first clusters hold a pclk and a clk_tdc flip-flop each
+set spare_west_clusters 6
+set spare_west_clocks {pclk clk_tdc}
+# the south-west end holds the photon port's clk_tdc registers and no clk_core ones
+set spare_clocks {channel clk_core south_west clk_tdc south_east clk_core north_west clk_core north_east clk_core}
+# kind, master and count in a cluster, placed in this order in lines of at most spare_cluster_width
+set spare_kinds {
+  flop  sg13g2_sdfrbpq_1 1
+  mux   sg13g2_mux2_1    2
+  xor   sg13g2_xor2_1    1
+  buf   sg13g2_buf_4     1
+  aoi   sg13g2_a21oi_1   1
+  nand  sg13g2_nand2_1   2
+  nor   sg13g2_nor2_1    2
+  inv   sg13g2_inv_1     2
+  tie   sg13g2_tielo     4
+  diode sg13g2_antennanp 2
+}
+set spare_cluster_width 34
+set spare_tie_loads 7
+
 # pins by edge
 set pins_north {res_*}
 set pins_south {ph_*}
