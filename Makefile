@@ -138,10 +138,10 @@ reset-sim: $(FLOW)/final.odb
 # every result from the committed files
 all-flow: $(FLOW)/final.gds reports final-reports
 
-# the own checks of the routed block, the pool's floorplan check on the placed and on the final database, and the
-# mask bench on the routed netlist
+# the own checks of the routed block, the pool's floorplan check on the placed and on the final database and seen to
+# fail on faulty copies, and the mask bench on the routed netlist
 checks: all-flow
-	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan check-floorplan-final mask-bench-netlist
+	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan check-floorplan-final spare-faults mask-bench-netlist
 
 # hand-off views: abstract, netlist and GDS, then parasitics and the timing model of each grade one corner a session,
 # then the constraints of each grade, mode and corner with every mean-arrival reference resolved
@@ -260,10 +260,11 @@ picture-place: $(FLOW)/4_place.odb
 	$(OPENROAD) $(FLOW)/write_def.tcl > $(FLOW)/logs/write_def.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(FLOW)/4_place.def $(FLOW)/4_place.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 
-# layout pictures of the routed block, full and small
+# layout pictures of the routed block, full, full with the spare clusters framed in red, and small with them
 picture: $(FLOW)/final.odb
 	$(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
-	PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
+	SPARE_PLAN=$(FLOW)/reports/2_floorplan_spares.txt $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-spares.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
+	SPARE_PLAN=$(FLOW)/reports/2_floorplan_spares.txt PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 
 # the mask bench outside sign-off, and the trial metal-only change on the routed database
 ifneq ($(wildcard tests/mask_bench.mk),)

@@ -21,6 +21,24 @@ view.set_config("grid-visible", "false")
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 
+# spare clusters from the floorplan's plan, each marked by a frame around its centre
+markers = []
+if os.environ.get("SPARE_PLAN"):
+    for line in open(os.environ["SPARE_PLAN"]):
+        fields = line.split()
+        if len(fields) < 5 or not fields[0].startswith("spare_") or fields[1].startswith("sg13g2_"):
+            continue
+        x, y = float(fields[2]), float(fields[3])
+        marker = lay.Marker(view)
+        marker.set(db.DBox(x - 30, y - 15, x + 30, y + 15))
+        marker.color = 0xff0000
+        marker.frame_color = 0xff0000
+        marker.line_width = 3
+        marker.dither_pattern = 1
+        markers.append(marker)
+    if not markers:
+        sys.exit(f"no spare cluster in {os.environ['SPARE_PLAN']}")
+
 cellview = view.active_cellview()
 box = cellview.cell.dbbox()
 margin = box.width() * 0.01
