@@ -139,9 +139,9 @@ reset-sim: $(FLOW)/final.odb
 all-flow: $(FLOW)/final.gds reports final-reports
 
 # the own checks of the routed block, the pool's floorplan check on the placed and on the final database and seen to
-# fail on faulty copies, and the mask bench on the routed netlist
+# fail on faulty copies, and the mask bench on the synthesized and the routed netlist
 checks: all-flow
-	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan check-floorplan-final spare-faults mask-bench-netlist
+	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan check-floorplan-final spare-faults mask-bench-synth mask-bench-netlist
 
 # hand-off views: abstract, netlist and GDS, then parasitics and the timing model of each grade one corner a session,
 # then the constraints of each grade, mode and corner with every mean-arrival reference resolved
@@ -267,9 +267,5 @@ picture: $(FLOW)/final.odb
 	SPARE_PLAN=$(FLOW)/reports/2_floorplan_spares.txt PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 
 # the mask bench outside sign-off, and the trial metal-only change on the routed database
-ifneq ($(wildcard tests/mask_bench.mk),)
 include tests/mask_bench.mk
-endif
-ifneq ($(wildcard tests/trial_eco.mk),)
 include tests/trial_eco.mk
-endif

@@ -40,9 +40,9 @@
     "top": "rics_tb",
     "files": ["tb/rics_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors"],
-    "seconds": 25,
-    "plusargs": ["+test=workload", "+test=dump_ready", "+test=cut_dump", "+test=mid_frame", "+test=table", "+test=markers", "+test=windows", "+test=registers", "+test=resets", "+test=resets_min", "+test=vectors"]
+    "data": ["tb/vectors", "tb/mask_vectors"],
+    "seconds": 30,
+    "plusargs": ["+test=workload", "+test=dump_ready", "+test=cut_dump", "+test=mid_frame", "+test=table", "+test=markers", "+test=windows", "+test=registers", "+test=resets", "+test=resets_min", "+test=vectors", "+test=mask"]
   },
   "spec": "doc/interface.rst",
   "model": "model/engine.py",

@@ -6,7 +6,7 @@ The top-level testbench ``rics_tb`` drives ``rics`` at its ports only and judges
 Clocks and resets
 -----------------
 
-``clk_core`` runs at the period given by ``+period_ns``, which sign-off sets for each speed grade. The bench counts ``clk_core`` cycles, so its checks and its line figure do not depend on the period. ``clk_tdc`` and ``pclk`` run 0.07% to 0.37% away from 12.5 ns and 20 ns, so that no two clocks keep a fixed phase, and every clock starts at a random phase. Both offsets and phases are drawn from the run's seed and name. Every run starts with all three resets low together and releases them at random times between 140 ns and 180 ns. No output is judged before the resets have been released once. The bench can stop ``clk_tdc`` or ``clk_core``, which it does only in the ``table`` run.
+``clk_core`` runs at the period given by ``+period_ns``, which sign-off sets for each speed grade. The bench counts ``clk_core`` cycles, so its checks and its line figure do not depend on the period. ``clk_tdc`` and ``pclk`` run 0.07% to 0.37% away from 12.5 ns and 20 ns, so that no two clocks keep a fixed phase, and every clock starts at a random phase. Both offsets and phases are drawn from the run's seed and name. Every run starts with all three resets low together and releases them at random times between 140 ns and 180 ns. No output is judged before the resets have been released once. The bench can stop each clock. The ``table`` run stops ``clk_tdc`` and ``clk_core`` to provoke access timeouts. While 2\ :sup:`20` photons go into one pixel (``markers`` and ``mask``), only the binner works, so ``clk_core`` and ``pclk`` stop until the photon queue is empty, which makes that part about four times quicker to simulate.
 
 Stimulus
 --------
@@ -53,7 +53,7 @@ Port rules checked in every run
 Runs
 ----
 
-The runs use little correlation work except ``workload``: frames of two to four lines need 8 to 80 passes a line rather than 128. The time is the wall time of each run on the RTL, Verilator 5.046, one thread, on a shared machine.
+The runs use little correlation work except ``workload``: frames of two to four lines need 8 to 80 passes a line rather than 128. The time is the wall time of each run on the RTL, Verilator 5.046, one thread, on a shared machine, from ``signoff run --only lock,design,bench,coverage,mutants`` at four jobs on this release's RTL and bench.
 
 .. list-table::
    :header-rows: 1
@@ -66,49 +66,55 @@ The runs use little correlation work except ``workload``: frames of two to four 
    * - ``workload``
      - A window of one 22-line frame and a window of one 4-line frame at full record rate, 0 to 2 photons a pixel, ``res_ready`` high 95% of the time. Line 21 has 300 pixels, written while the writer runs four lines ahead, so a write past pixel 255 would land on line 6, a lagged line of references 17 to 20. The figure is the mean ``clk_core`` interval between the line end words of lines 20 and 25, which follow the retirement of reference lines 15 to 20 (all 16 row lags valid). Each of the five intervals must include back-pressure on ``ph_ready``, so the ring is full. Prints ``FIGURE line_cycles N`` and fails above 33,792. Counters and ``LINE_LONG`` are checked.
      - DR11, DR13, DR10
-     - 4.6 s
+     - 4.8 s
    * - ``dump_ready``
-     - Seven windows of two lines, each dumped under another ``res_ready`` pattern: 1, 1, 0, 1 repeated; alternating from 0 and from 1; 0, 1, 1, 1; 0, 0, 1; a run of six zeros; random at 50%. Every pixel stream word and lag word is compared.
+     - Seven windows of two lines, each dumped under another ``res_ready`` pattern: 1, 1, 0, 1 repeated; alternating from 0 and from 1; 0, 1, 1, 1; 0, 0, 1; a run of six zeros; random at 50%. Every pixel stream word and lag word is compared. Then a window whose dump is held by ``res_ready`` low after the third word of lag 510, while ``WINDOWS`` must not count it yet. Last, with ``res_ready`` low, a two-pixel line fills the output register and the skid buffer, so that the closing frame end word of its window waits in the core while the dump of that window (no line to correlate) could start at once. The frame end word must still come first.
      - DR1
-     - 1.1 s
+     - 1.7 s
    * - ``cut_dump``
      - The first window after power-up (two frames, so its sums prove the clear after reset). Then a window with an 8-line frame, so that lags up to r = 7 hold sums, whose dump is cut by ``rst_core_n`` in the middle of lag 200. ``res_valid`` must fall at once and ``WINDOW_LOST`` must be set. Without ``CONTROL`` being written again, the next window must be two frames long and its lags 200 to 255 zero apart from its own sums, which proves the clear sweep and the resent ``FRAMES_MINUS_ONE``.
      - DR3, DR6
-     - 1.9 s
+     - 1.0 s
    * - ``mid_frame``
      - Seven lines before the first frame marker after power-up, then a checked window. A reset in mid-frame (``rst_tdc_n``, then ``rst_core_n``) followed by eight lines outside any window, then a checked window, with ``WINDOW_LOST`` set. A window with five short invalid lines in a row between valid lines. Six photons left in an open pixel at ``rst_core_n``: every pixel word after it must be empty, since the records accepted before the reset are discarded. Any hang shows as a stalled photon port.
      - DR5, DR4
-     - 0.8 s
+     - 0.7 s
    * - ``table``
      - Table write and read refused with ``apb_pslverr`` while running, entry unchanged. With ``clk_tdc`` stopped: a table write times out after 62 to 70 wait cycles with ``apb_pslverr``, ``ACCESS_TIMEOUT`` and ``TDC_BLOCKED`` are set, further table and ``PIXELS`` accesses are refused within three wait cycles while core accesses still work. After ``clk_tdc`` restarts, ``TDC_BLOCKED`` clears, the entry holds the first write's data and not the refused second write's, and the handshake works again. A ``CONTROL`` write keeps ``CONFIG_BUSY`` set while ``clk_tdc`` is stopped and applies after the restart. ``presetn`` frees a blocked handshake. The same timeout with ``clk_core`` stopped sets ``CORE_BLOCKED``.
      - DR14, DR6
-     - 0.5 s
+     - 0.3 s
    * - ``markers``
-     - 257 photons of +2047 give count 255 and A 2047 (B -2048). +1500, +1500, -1500 and the reverse order both give 1500. Detector 1 selects the upper half of the table. 300 photons of -1500 saturate to -2048. Photons after pixel 255 are discarded by the line marker. A frame marker after pixel 100 gives an invalid 100-pixel line and closes the window, and the remaining 156 pixels form an invalid line. A 300-pixel line is invalid with 300 pixels and sets ``LINE_LONG``. A 256-pixel line closed by a frame marker with no line marker is invalid and adds nothing to its window. Bits 31:24 of table entries read back.
+     - 257 photons of +2047 give count 255 and A 2047 (B -2048). +1500, +1500, -1500 and the reverse order both give 1500. Detector 1 selects the upper half of the table. 300 photons of -1500 saturate to -2048. Photons after pixel 255 are discarded by the line marker. A frame marker after pixel 100 gives an invalid 100-pixel line and closes the window, and the remaining 156 pixels form an invalid line. A 300-pixel line is invalid with 300 pixels and sets ``LINE_LONG``. A 256-pixel line closed by a frame marker with no line marker is invalid and adds nothing to its window. Bits 31:24 of table entries read back. Then the count limit (the ``overflow`` part, also a run of its own): 2\ :sup:`20` photons of weight -2048 in one pixel must not set ``PHOTON_OVERFLOW``, and the next photon must set it and be dropped, since adding it would wrap A to +2047. Then four times: the bit is cleared, one photon is dropped, ``clk_tdc`` stops six cycles later, the bit is awaited and cleared again and must stay clear while ``clk_tdc`` is stopped (one drop is one event), and a second photon is dropped in the first cycles after ``clk_tdc`` restarts, while the first drop's event is still crossing. The second drop comes after the clear and must set the bit again.
      - SR1, SR4, DR9, DR12, DR13
-     - 0.6 s
+     - 4.7 s
    * - ``windows``
      - A three-frame window, with ``FRAMES_MINUS_ONE`` changed during it (the change applies to the next window). A window with no lines (512 zero lags). A window with ``PIXEL_OUT`` off (no pixel stream words, dump still sent). A stop with an open window that holds lines (nothing sent, ``WINDOW_LOST``, next window's sums clean). A stop while a closed window is still being correlated (still dumped, no ``WINDOW_LOST``). A stop in mid-line (invalid line end word), and a stop right after pixel 255 (invalid 256-pixel line, ``WINDOW_LOST``). Four frame markers in a row after a window's lines, so that three more windows close while the first waits for its dump, and, with two-frame windows, a frame end that closes no window while one waits. Five frames of 16 lines, valid only at lines 0 and 15: the ring has 20 slots, so line 15 lands twice in slots 4 to 11, where the lagged line of row lag 15 lies across the end of the ring. Counters at the end.
      - DR3
-     - 1.5 s
+     - 2.0 s
    * - ``registers``
      - Reset values, reserved bits of ``CONTROL``, address bits 1:0 ignored, six unmapped addresses (read 0, writes ignored, no ``apb_pslverr``), ``INFO`` read only with ``LANES`` 4 to 8, all 32 bits of table entries, ``CONFIG_BUSY`` right after a ``CONTROL`` write, write-1-to-clear of ``LINE_LONG`` alone. ``TDC_RESET`` and ``CORE_RESET`` while each reset is held, domain accesses refused at once during it, and each reset clearing only its own domain's counters. ``presetn`` clears ``CONTROL`` and ``STATUS`` and leaves the counters, and the resent ``CONTROL`` stops the engine (``WINDOW_LOST``).
      - DR6
-     - 0.3 s
+     - 0.4 s
    * - ``resets``
      - Each reset alone at its minimum length (100 ns) in mid-traffic, 64 times each. The assertion time is swept in 9.1 ns steps over 290 ns after a ``CONTROL`` write starts (every other time without the write), with a random extra delay under 10 ns, so it falls in every cycle of the APB transfer, of the configuration handshake and of FIFO pushes and pops. After each release: an APB access in the first cycle (``CONTROL`` reads 0 after ``presetn``; a domain access completes with data or ``apb_pslverr``), the held photon record accepted, ``res_ready`` high. Without ``CONTROL`` being written again after ``rst_tdc_n`` or ``rst_core_n``, pixel stream words must reappear, and ``PIXELS`` or the line counters must show that only their own domain's counters were cleared. After each sweep the table is read back and a full window is checked.
      - DR4, DR6, SR3
-     - 1.1 s
+     - 1.3 s
    * - ``resets_min``
      - Six rounds of random traffic, frames and APB reads, then the three resets at minimum length together, staggered, and in pairs, with a first-cycle ``CONTROL`` read after ``presetn``. Each round checks the table and a full window. Then ``presetn`` in mid-traffic with a table write in the first cycle after its release: every pixel sent before the stop must use the old weight, and the entry holds the new weight only if the write completed without ``apb_pslverr``.
      - DR4, DR6, SR3
-     - 1.0 s
+     - 1.4 s
    * - ``vectors``
      - The reference model's vectors (one window of 19 lines, one of them 100 pixels): the pixel stream words and the 2,560 correlation words compared with the model's files in order. The bench's own scoreboard is not used in this run.
      - all datapath findings
-     - 3.8 s
+     - 4.7 s
+   * - ``mask``
+     - The eleven programs of the detector mask (below), each after all three resets.
+     - E4
+     - 5.6 s
 
-The eleven runs above took 15.0 s together on the RTL, two at a time on a shared machine. One more run, ``overflow``, is left out of sign-off because it takes about 15 s: 2\ :sup:`20` photons of weight -2048 in one pixel must not set ``PHOTON_OVERFLOW``, and the next photon must set it and be dropped, since adding it would wrap A to +2047. Then four times: the bit is cleared, one photon is dropped, ``clk_tdc`` stops six cycles later, the bit is awaited and cleared again, and a second photon is dropped in the first cycles after ``clk_tdc`` restarts, while the first drop's event is still crossing. The second drop comes after the clear and must set the bit again.
+These are the twelve runs of ``design.json``, the most that sign-off takes. They took 28.6 s together in that sign-off run (``rtl_simulation_s``), under the 40 s that the sign-off bench allows. On the synthesized and routed netlists of the trial layout with the spare pool they passed sign-off's gate-level check (``signoff run --only gatesim``), from three random starts and from all ones.
+
+Each test runs in a process of its own. The simulator inlines every task into the process that calls it, and with all tests in one process the bench took about ten minutes to compile; now it takes about one.
 
 The workload run measured 33,446 cycles a line at ``LANES`` = 4 against the goal of 33,792.
 
@@ -169,8 +175,17 @@ Each fault below was planted in a scratch copy of the RTL, and the run named fai
      - ``mid_frame``
      - pixel word after ``rst_core_n``
    * - event sender forgets an event raised while its handshake is busy
-     - ``overflow``
+     - ``markers``
      - ``PHOTON_OVERFLOW`` after the second drop
+   * - event receiver pulses for as long as it sees the request (``event_pulse`` without ``!acknowledge``, or with ``acknowledge``)
+     - ``markers``
+     - ``PHOTON_OVERFLOW`` after write-1-to-clear with ``clk_tdc`` stopped
+   * - the dump starts while the closing frame end word waits in the ring writer
+     - ``dump_ready``
+     - first correlation word before the closing frame end word
+   * - the dump ends when lag 510 leaves rather than lag 511
+     - ``dump_ready``
+     - ``WINDOWS`` while the last lags are held back
 
 Interpretations
 ---------------
@@ -183,6 +198,7 @@ Where the specification leaves a choice, the bench takes the reading below.
 * The count of lines in the first frame end word after a reset or stop is not judged.
 * ``WINDOW_LOST`` is only judged for stops where the window already held a closed line before the stop.
 * A ``STATUS`` event raised just before ``presetn`` may be recorded after its release, so the bench leaves 2 us before judging ``STATUS`` after ``presetn``.
+* ``WINDOWS`` counts a window dumped in full. The core counts it once the last word of lag 511 has entered the result stream, which can be up to three words before the host takes it, so the bench judges the count only while the host still holds back lag 510.
 
 Netlist simulations
 -------------------
@@ -232,20 +248,18 @@ Three scripts check the hand-off views that ``make views`` writes.
 
 A reference pin that moves a worst slack by less than 5 ps passes the view check (a pin 3 ps from the mean was not found).
 
-ECO 1, the detector mask
-------------------------
+Detector mask
+-------------
 
-Release 1.3 is ECO 1 on the layout of release 1.2. Its RTL, model and tests are a patch (``eco/eco1/eco1.patch``) that ``make eco1-copy`` applies to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/`` in ``build/eco1/``. The sign-off configurations ``rics_eco1`` and ``rics_133_eco1`` judge that copy.
+The ``registers`` run expects ``CONTROL`` to read 0x0000_3F0E after a write of 0xFFFF_FFFE, since bits 3:2 hold ``DETECTOR_MASK``, and ``INFO[7:4]`` to read 1 (E3). Every other write of ``CONTROL`` in the other runs has bits 3:2 at 0, and the mask resets to 0, so those runs check the engine with no detector masked.
 
-The release testbench runs unchanged on the patched RTL except for its register-map expectations (E3). The patched copy expects ``CONTROL`` to read 0x0000_3F0E after a write of 0xFFFF_FFFE, since bits 3:2 now hold ``DETECTOR_MASK``, and ``INFO[7:4]`` to read 1. Every other write of ``CONTROL`` in the bench has bits 3:2 at 0, and the mask resets to 0, so every other check runs as in release 1.2.
-
-The mask has a testbench of its own, ``rics_mask_tb`` (``tb/rics_mask_tb.sv`` in the patched copy), written from the interface chapter. Each run is a program of port operations with the expected words, written by ``python3 -m model.make_mask_vectors`` from the reference model into ``tb/mask_vectors/``. Every pixel, line end and frame end word is compared with the model, ``PHOTONS`` and ``PIXELS`` are checked as rises since a snapshot, and every run also checks ``INFO`` (``REVISION`` 1) and ``CONTROL`` after reset. Table reads are counted at the weight table's enable (``A_MEN``) by a checker that a ``bind`` puts into the macro's module, which is the same in the RTL and the netlist, through a package variable that the bench reads.
+The detector mask of release 1.3 is tested by programs of port operations with their expected words, which ``python3 -m model.make_mask_vectors`` writes from the reference model into ``tb/mask_vectors/``. The model tests check that the committed files equal the generator's output. The bench reads a program, drives its records and APB accesses through the ports and compares every pixel, line end and frame end word with the model's, where a pixel open at a mask change has a lowest and a highest word and must equal one split of its photons between the two masks. ``PHOTONS`` and ``PIXELS`` are checked as rises since a snapshot. Every program starts after all three resets and checks ``INFO`` (``REVISION`` 1) and ``CONTROL`` after reset. The bench's own scoreboard is not used in these programs.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - run
+   * - program
      - what it checks
    * - ``detector0``, ``detector1``, ``both``
      - each mask on traffic of both detectors with frames and lines, pixels past count saturation and a line cut by a frame marker; with both masked every pixel is count 0 and A = B = 0; ``PHOTONS`` counts masked photons, ``PIXELS`` is unchanged, no ``PHOTON_OVERFLOW``, ``CONTROL`` reads the mask back
@@ -262,28 +276,47 @@ The mask has a testbench of its own, ``rics_mask_tb`` (``tb/rics_mask_tb.sv`` in
    * - ``registers``
      - ``CONTROL`` bits 3:2 read back with reserved bits set, then acquisition after a write of 0xFFFF_FFF7 (detector 0 masked)
    * - ``count_limit``
-     - 2\ :sup:`20` photons of detector 0 in one pixel, then 600 masked photons past the limit, which are counted, read nothing and set no ``PHOTON_OVERFLOW``, then one more photon of detector 0, which sets it. The run takes about 15 s (13.1 ms simulated), more than four times all the other runs, so it is not in the sign-off list and is run by ``make eco1-count-limit``, which CI runs with the other ten (``make eco1-mask-bench``)
+     - 2\ :sup:`20` photons of detector 0 in one pixel, then 600 masked photons past the limit, which are counted, read nothing and set no ``PHOTON_OVERFLOW``, then one more photon of detector 0, which sets it
 
-The runs of the mask bench take about 2.2 s together. The sign-off configurations list them as an extra bench, which coverage and mutants count. Sign-off's bench and gate-level checks run the design's own bench only, so the ten runs also run in CI on the patched RTL (``make eco1-mask-bench``). On the synthesized netlist of the patched RTL, flattened with Yosys and simulated with sign-off's macro and clock-gate models, all ten passed from three random starts and from all ones (40 runs, outside sign-off). They were not run on the netlist of the ECO database. Each was seen to fail on a wrong design in a scratch copy of the RTL:
+The sign-off run ``mask`` runs the eleven programs in turn. ``+test=mask_NAME`` runs one of them.
+
+The programs also bound the number of weight-table reads: one for each unmasked photon accepted while running, none for a masked photon or a record discarded while stopped. The reads are counted at the table's enable (``A_MEN``) by a checker that ``tb/rics_mask_tb.sv`` binds into the module of the 512x32 macro, which is the same in the RTL and in the netlists. The design's bench may not reach inside the design, so that file stays out of ``design.json``, and the sign-off runs skip the read bounds. They are checked by the targets of ``tests/mask_bench.mk``, which build ``rics_tb`` with that file and run each program as a run of its own with ``+table_reads``, passed as sign-off passes a run. The SRAMs take the kit's Verilog models. The cells take models that Yosys writes from the kit's typical Liberty, in which fill, decap and antenna cells are empty modules, and the clock gate takes ``tests/cases/sg13g2_slgcp_1.v``. The kit's Verilog cell models are not used, because Verilator leaves the delayed reset of their recovery checks undriven, which holds every flip-flop of a netlist in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - design
+   * - ``make mask-bench``
+     - the RTL (``design.json``), in CI
+   * - ``make mask-bench-synth``
+     - the synthesized netlist, ``$(FLOW)/1_synth.v``
+   * - ``make mask-bench-netlist``
+     - the routed netlist, ``$(FLOW)/final.v``, with its spare, tie, fill and antenna cells
+
+On the RTL, ``make mask-bench`` took 57 s from an empty folder, of which the eleven runs took 3.8 s (``count_limit`` 2.3 s). On the synthesized and routed netlists of the trial layout with the spare pool, the eleven programs passed with ``make mask-bench-synth`` in 8.5 s of runs and ``make mask-bench-netlist`` in 75 s of runs (``count_limit`` 5.1 s and 48.7 s), after builds of about two and three minutes.
+
+Each fault below was planted in a scratch copy of the RTL, and every program was run on it with the read count:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - fault
-     - failing runs
+     - failing programs
      - first message
    * - mask dropped in ``tdc_port``
-     - all ten
+     - all eleven
      - ``detector1``: word 1 ``047ff3ba``, expected ``037ff2c4``
    * - table enable from every accepted photon
-     - all ten
+     - all eleven, by their read bounds alone, so the sign-off run ``mask`` passes
      - ``table_enable``: 264 table reads, expected at most 0
    * - ``REVISION`` 0
-     - all ten
+     - all eleven
      - ``INFO 00000004``
    * - mask bits missing from the ``CONTROL`` read
-     - seven of ten
+     - seven of eleven
      - ``registers``: ``CONTROL`` read 0, expected 4
    * - mask loaded only when ``RUN`` rises
      - ``running``, ``reset_core``, ``reset_apb``
@@ -294,9 +327,9 @@ The runs of the mask bench take about 2.2 s together. The sign-off configuration
    * - ``presetn`` keeps the mask
      - ``reset_apb``
      - first ``CONTROL`` read after ``presetn``: 00000008
-   * - count and sums switch mask at different photons
+   * - the count takes the new mask one photon after the sums
      - ``running``
-     - no switch point matches
+     - pixel open at the mask change matches no split
    * - ``config_start`` stuck at 1 in ``tdc_port``
      - ``reset_apb``
      - ``PHOTONS`` rose by 6, but 11 photons were accepted
@@ -304,9 +337,106 @@ The runs of the mask bench take about 2.2 s together. The sign-off configuration
      - ``count_limit``
      - ``STATUS 00000002``, expected 00
 
-The model tests of the patched copy (``tests/test_detector_mask.py`` and the cases in ``tests/cases/detector_mask/``) check each mask alone and both on random traffic against a model run on filtered traffic, ``CONTROL`` readback, the count limit with 2\ :sup:`20` + 1 masked photons, and a mask change inside a pixel. They failed 10 of 17 with the model reading the detector from bit 9.
+The model tests (``tests/test_detector_mask.py`` and the cases in ``tests/cases/detector_mask/``) check each mask alone and both on random traffic against a model run on filtered traffic, ``CONTROL`` readback, the count limit with 2\ :sup:`20` + 1 masked photons, and a mask change inside a pixel. In release 1.3 they failed 10 of 17 with the model reading the detector from bit 9.
 
-In the mutant draw of the patched RTL, the mutants of the mask in the binner (the mask bit and the select inverted) are caught, and the one of ``tdc_port``'s configuration load stuck at 1 is caught by ``reset_apb``, which was written for it. No mutant of that draw falls in the ``CONTROL`` mask bits, their held copy or ``REVISION``. The survivors are those of release 1.2. A second draw (``--seed 2``), outside sign-off, caught 83.3% (25 of 30), under the 85% bar, with no mutant in the new logic; its survivors are long counter bits, the overflow event, the ring writer and the result stream.
+Coverage and mutants
+--------------------
+
+Sign-off's coverage and mutant checks run the twelve runs on the RTL. The figures below are from ``signoff run --only lock,design,bench,coverage,mutants`` on this release's RTL and bench, with the default draw and with the second draw (``--seed 2``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - default draw
+     - ``--seed 2``
+   * - lines covered
+     - 99.57% (927 of 931)
+     - same
+   * - branches covered
+     - 98.25% (393 of 400)
+     - same
+   * - mutants caught, all modules
+     - 30 of 30 (100%)
+     - 26 of 30 (86.7%), 2 more proved equivalent
+   * - mutants caught, control logic
+     - 19 of 20 (95%)
+     - 18 of 20 (90%), 1 more proved equivalent
+
+Before the checks for the survivors below were added, the same draws caught 28 of 30 and 19 of 20, and 25 of 30 (83.3%, under the bar of 85%) and 16 of 20. Every survivor of either draw has a test or stays listed here with the reason that no short run can tell it apart at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - draw
+     - mutant
+     - test, or why it survives
+   * - 1
+     - ``event_receiver.sv:20``: the overflow receiver's ``acknowledge`` stuck at 0 in ``!acknowledge``
+     - caught by ``markers``: the event pulse lasts while the request is seen, so ``PHOTON_OVERFLOW`` is set again after its write-1-to-clear while ``clk_tdc`` is stopped
+   * - 1
+     - ``event_sender.sv:29``: the overflow sender's ``pending`` stuck at 0 in ``pending && !raise``
+     - caught by ``markers``: the second drop of an overflow trial is lost (the count-limit part, a run of its own before, now runs in ``markers``)
+   * - 1
+     - ``binner.sv:166``: ``table_start`` inverted as the condition of ``pin_address <= table_address``
+     - survives. The table's address register then takes the held access address in every idle cycle, so it holds that address when the access starts. It differs only for an access that starts in the ``clk_tdc`` cycle after a photon is accepted, which needs ``RUN`` to fall and the photon port to close for a flush in the cycle in which the access request arrives. The ports cannot time that (see Not covered).
+   * - 2
+     - ``tdc_port.sv:90``: ``PHOTONS`` bit 25 stuck at 0
+     - survives. The bit is first set by photon 2\ :sup:`25`, about two minutes of simulation at the bench's fastest photon rate, which no run of the sign-off list can afford.
+   * - 2
+     - ``tdc_port.sv:96``: the increment of ``PHOTONS`` bit 31 stuck at 0
+     - survives, as above: it needs 2\ :sup:`31` photons, about two hours of simulation.
+   * - 2
+     - ``pixel_fifo.sv:121``: the write side's ``WRITE_RELEASE`` state never matched
+     - survives. The write side of the pixel FIFO opens as soon as it has cleared its pointer, without waiting for the read side to leave its acknowledge state. ``ph_ready`` then rises about five ``clk_tdc`` cycles earlier after a reset, still within the 20 cycles that the interface allows, and the records taken in those cycles wait in the FIFO behind the flush, in order.
+   * - 2
+     - ``clock_gate.sv:8``: the test enable of lane 0's A x B accumulator gate stuck at 1
+     - survives. The accumulator pair is then clocked in every cycle. The extra loads fall between a pass's hand-off, which takes the pair before them, and the clear at the start of the next pass, so no sum that leaves the lane changes.
+   * - 2
+     - ``event_receiver.sv:20``: ``!acknowledge`` inverted in the overflow receiver's event pulse
+     - caught by ``markers``, as the first mutant of draw 1
+   * - 2
+     - ``ring_writer.sv:199``: ``head_free_after_pop`` stuck at 0 for the dump flags of the event queue
+     - survives. Only the dump flag of the queue's second entry changes, and only while that entry is empty, and it is written again when the entry is filled. The mutant is equivalent, but sign-off's proof did not finish in its time.
+   * - 2
+     - ``ring_writer.sv:97``: ``pixel_valid`` inverted in ``closing_word_pending``
+     - caught by ``dump_ready``: the dump no longer waits for the closing frame end word, which a full skid buffer holds in the core
+   * - 2
+     - ``result_stream.sv:88``: ``buffer_pop`` stuck at 1 as the condition of the ``res_data`` load
+     - survives. ``res_data`` takes the skid buffer's old head while ``res_valid`` is low, and the interface fixes ``res_data`` only while ``res_valid`` is high.
+   * - 2
+     - ``accumulator.sv:431``: ``dump_full`` stuck at 0 in ``dump_finish``
+     - caught by ``dump_ready``: the window is counted in ``WINDOWS`` when lag 510 leaves the accumulator, while the host still holds lags 510 and 511 back
+
+Continuous integration
+----------------------
+
+``make ci`` runs ``tests/ci.sh``, which runs the steps below in order, goes on after a failed step, prints the time of each step and of the whole run, and fails if any step failed. ``.ci/run`` installs pytest and calls it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - step
+     - what it runs
+   * - ``lock``
+     - ``signoff lock``, the locked limits against the project's copies
+   * - ``model``
+     - ``python3 -m pytest -q tests``: the reference model, its cases and vectors, the mask model tests and the committed mask programs against their generator
+   * - ``units``
+     - ``tests/unit/run.sh``, the core engine's unit bench at ``LANES`` 4 to 8
+   * - ``signoff-function``
+     - ``signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants``, the twelve runs with coverage and the default draw of mutants
+   * - ``mask-bench``
+     - ``make mask-bench``, the eleven mask programs on the RTL with the weight-table reads counted
+   * - ``synthesis``, ``place``
+     - ``make synth place``, the flow through global placement
+   * - ``table-pins``, ``floorplan-targets``
+     - ``make check-table-pins`` and ``make check-floorplan`` on the placed design
+   * - ``early-placed``, ``lock-133``, ``early-placed-133``
+     - ``signoff run --early`` of both grades on the placed database, and the lock of ``rics_133``
 
 Not covered
 -----------
@@ -314,6 +444,7 @@ Not covered
 * A table access while a record is in the binner pipeline cannot be timed from the ports.
 * A status event and its write-1-to-clear in the same ``pclk`` cycle, and two ``CONTROL`` writes during one transfer, are not provoked.
 * ``LANES`` other than the built value: the bench does not override parameters.
-* The table-read check of the mask bench observes the weight table's enable through a ``bind`` into the macro's module. Sign-off's design check does not apply its rule against reaching inside the design to an extra bench, and it flags the ``bind`` when the mask bench is made the design's own bench. A model of the 512x32 macro that counts its enables would observe the same pin without it, for every bench.
+* The weight-table reads of the mask programs are counted only by the targets of ``tests/mask_bench.mk``, since the count needs a ``bind`` into the macro. Sign-off's bench, gate-level, coverage and mutant runs check the mask programs at the ports alone, so a table enabled for a masked photon is found only by those targets.
+* ``PHOTONS`` bits 25 to 31 are not reached: the counter needs 2\ :sup:`25` photons, about two minutes of simulation, to set bit 25.
 * A lost reset of the mask applied in ``clk_tdc`` is not visible at the ports, since the mask is loaded with ``RUN`` in every transfer and ``RUN`` resets to 0 with it.
 * The applied mask acts one ``clk_tdc`` cycle before the binner's registered copy of ``RUN``. When ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask, read from the table and added to a pixel that the stop then discards. Nothing changes at the ports, and the bench allows that one read.

@@ -138,6 +138,11 @@ reason = "configuration held in pclk registers that change only when a request s
 
 [[crossing]]
 scheme = "qualified"
+from = ["u_registers.tdc_config_detector_mask"]
+reason = "the detector mask is held data of the clk_tdc configuration handshake, changed only when a request starts and loaded in clk_tdc on the synchronized request, with RUN"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_registers.core_access_address", "u_registers.tdc_access_write_data", "u_registers.tdc_access_write", "u_registers.tdc_access_address", "u_registers.tdc_access_table"]
 reason = "table and counter access held in pclk registers from the request to its acknowledge, and used on the synchronized request"
 

@@ -129,6 +129,7 @@ module rics_tb;
   bit clocks_set;
   bit core_clock_on;
   bit tdc_clock_on;
+  bit apb_clock_on;
 
   initial begin
     clk_core = 1'b0;
@@ -165,6 +166,7 @@ module rics_tb;
       pclk = 1'b1;
       #(apb_period / 2.0);
       pclk = 1'b0;
+      if (!apb_clock_on) wait (apb_clock_on);
     end
   end
 
@@ -250,6 +252,7 @@ module rics_tb;
   localparam int SPLIT_SIZE = 4096;
   localparam int MOST_OPEN_PIXELS = 64;
   localparam string MASK_VECTORS = "tb/mask_vectors/";
+
   bit [39:0] program_words [PROGRAM_SIZE];
   bit [35:0] lower_words [EXPECTED_SIZE];
   bit [35:0] upper_words [EXPECTED_SIZE];
@@ -888,6 +891,16 @@ module rics_tb;
     end
   endtask
 
+  // Only the binner works while one pixel takes 2^20 photons, so clk_core and pclk stop until the queue is
+  // empty, which makes such a burst about four times quicker to simulate.
+  task automatic take_burst();
+    core_clock_on = 0;
+    apb_clock_on = 0;
+    wait_input_idle(20.0e6);
+    core_clock_on = 1;
+    apb_clock_on = 1;
+  endtask
+
   // stimulus
   function automatic bit [31:0] make_record(bit [1:0] kind, bit [8:0] entry);
     bit [31:0] record;
@@ -1168,7 +1181,28 @@ module rics_tb;
       send_marker(KIND_FRAME);
       wait_drained(2.0e6);
     end
+
+    // WINDOWS counts a window dumped in full, so not while the host holds back lag 510
     set_ready_random(100);
+    send_line(256, 2);
+    send_line(256, 2);
+    send_marker(KIND_FRAME);
+    wait (lag_in_dump && last_lag_address == 510 && lag_position == 3);
+    set_ready_random(0);
+    #(2000);
+    apb_expect(WINDOWS_ADDRESS, 32'(dumps_seen), 32'hFFFF_FFFF, "WINDOWS while the last lags are held back");
+    set_ready_random(100);
+    wait_drained(2.0e6);
+
+    // The closing frame end word is held in the core behind a two-pixel line while res_ready is low. The window
+    // has no line to correlate, so its dump could start at once, and the frame end word must still leave first.
+    set_ready_random(0);
+    send_line(2, 1);
+    send_marker(KIND_FRAME);
+    wait_input_idle(2.0e6);
+    #(2000);
+    set_ready_random(100);
+    wait_drained(2.0e6);
     check_counters("dump_ready");
   endtask
 
@@ -1961,13 +1995,15 @@ module rics_tb;
   // the photon after 2^20 of weight -2048 would wrap A to +2047 if it were added
   task automatic test_overflow();
     bit [31:0] status;
+    configure(0, 1, 0);
     load_table(2);
     write_table_entry(33, {8'h00, 12'd2047, 12'h800});
     check_table_sample(4);
     configure(1, 1, 0);
     send_marker(KIND_FRAME);
+    wait_input_idle(2.0e6);
     for (int p = 0; p < (1 << 20); p++) send_photon(9'd33);
-    wait_input_idle(20.0e6);
+    take_burst();
     apb_read(STATUS_ADDRESS, status);
     if (status[PHOTON_OVERFLOW]) fail("PHOTON_OVERFLOW set by 2^20 photons");
     send_photon(9'd33);
@@ -1994,6 +2030,8 @@ module rics_tb;
       end
       if (!status[PHOTON_OVERFLOW]) fail($sformatf("trial %0d: first dropped photon did not set PHOTON_OVERFLOW", trial));
       apb_write(STATUS_ADDRESS, 32'h2);
+      // one drop is one event, so the bit stays clear while clk_tdc is stopped
+      apb_expect(STATUS_ADDRESS, 32'd0, 32'h2, $sformatf("trial %0d: PHOTON_OVERFLOW after write-1-to-clear with clk_tdc stopped", trial));
       send_photon(9'd33);
       tdc_clock_on = 1;
       wait_input_idle(2.0e6);
@@ -2081,7 +2119,7 @@ module rics_tb;
     end
   end
 
-  // detector mask programs from python3 -m model.make_mask_vectors: port operations and the model's words
+  // detector mask programs, port operations and expected words written by python3 -m model.make_mask_vectors
   function automatic bit pixel_between(bit [31:0] data, bit [31:0] lower, bit [31:0] upper);
     if (data[31:24] < lower[31:24] || data[31:24] > upper[31:24]) return 0;
     if ($signed(data[23:12]) < $signed(lower[23:12]) || $signed(data[23:12]) > $signed(upper[23:12])) return 0;
@@ -2276,6 +2314,7 @@ module rics_tb;
       case (operation)
         OP_RECORD: begin
           for (int count = 0; count < repeat_count; count++) photon_queue.push_back(data);
+          if (repeat_count >= 1 << 16) take_burst();
           repeat_count = 1;
         end
         OP_REPEAT: repeat_count = int'(data);
@@ -2388,11 +2427,11 @@ module rics_tb;
     end
   endtask
 
-  // every program but count_limit, each after all three resets
+  // every program, each after all three resets
   task automatic test_masks();
-    string names [10];
+    string names [11];
     names = '{"detector0", "detector1", "both", "table_enable", "stopped", "running", "reset_tdc", "reset_core",
-              "reset_apb", "registers"};
+              "reset_apb", "registers", "count_limit"};
     foreach (names[index]) begin
       if (index > 0) begin
         power_on();
@@ -2402,14 +2441,142 @@ module rics_tb;
     end
   endtask
 
+  // Each test runs in a process of its own, since the simulator inlines every task into the process that calls
+  // it, and one process that held all tests took about ten minutes to compile.
+  event test_start;
+  bit test_done;
+
+  function automatic bit test_known();
+    case (test_name)
+      "workload", "dump_ready", "cut_dump", "mid_frame", "table", "markers", "windows", "registers", "resets",
+      "resets_min", "overflow", "vectors", "mask": return 1;
+      default: return test_name.substr(0, 4) == "mask_";
+    endcase
+  endfunction
+
+  initial begin
+    @(test_start);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "dump_ready") begin
+      test_dump_ready();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "cut_dump") begin
+      test_cut_dump();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "mid_frame") begin
+      test_mid_frame();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "table") begin
+      test_table();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "markers") begin
+      test_markers();
+      test_overflow();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "windows") begin
+      test_windows();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "registers") begin
+      test_registers();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "resets_min") begin
+      test_resets_min();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "overflow") begin
+      test_overflow();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "vectors") begin
+      test_vectors();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name == "mask") begin
+      test_masks();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
+    if (test_name.substr(0, 4) == "mask_") begin
+      test_mask(test_name.substr(5, test_name.len() - 1));
+      test_done = 1;
+    end
+  end
+
   // main sequence
   initial begin
     real watchdog_ns;
     error_count = 0;
+    test_done = 0;
     monitor_on = 0;
     clocks_set = 0;
     core_clock_on = 1;
     tdc_clock_on = 1;
+    apb_clock_on = 1;
     apb_busy = 0;
     ph_valid = 1'b0;
     ph_data = 32'd0;
@@ -2498,7 +2665,8 @@ module rics_tb;
              apb_period);
     clocks_set = 1;
 
-    watchdog_ns = (test_name == "workload" || test_name == "overflow" || test_name == "mask_count_limit") ? 30.0e6 : 8.0e6;
+    watchdog_ns = (test_name == "workload" || test_name == "markers" || test_name == "overflow" || test_name == "mask" ||
+                   test_name == "mask_count_limit") ? 30.0e6 : 8.0e6;
     fork
       begin
         #(watchdog_ns);
@@ -2510,25 +2678,12 @@ module rics_tb;
 
     power_on();
     check_info();
-    case (test_name)
-      "workload": test_workload();
-      "dump_ready": test_dump_ready();
-      "cut_dump": test_cut_dump();
-      "mid_frame": test_mid_frame();
-      "table": test_table();
-      "markers": test_markers();
-      "windows": test_windows();
-      "registers": test_registers();
-      "resets": test_resets();
-      "resets_min": test_resets_min();
-      "overflow": test_overflow();
-      "vectors": test_vectors();
-      "mask": test_masks();
-      default: begin
-        if (test_name.substr(0, 4) == "mask_") test_mask(test_name.substr(5, test_name.len() - 1));
-        else fail($sformatf("unknown test %s", test_name));
-      end
-    endcase
+    if (test_known()) begin
+      -> test_start;
+      wait (test_done);
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
     wait_drained(2.0e6);
     if (expected_stream.size() != 0 || expected_lags.size() != 0) fail("expected words left over");
 

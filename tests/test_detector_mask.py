@@ -9,10 +9,12 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from model.binner import COUNT_LIMIT, Binner  # noqa: E402
 from model.casefile import CaseMismatch, load_case, run_case  # noqa: E402
 from model.engine import Engine  # noqa: E402
+from model.make_mask_vectors import write_vectors  # noqa: E402
 from model.words import (FRAME_MARKER, LINE_MARKER, PHOTON, PIXEL_MARKER, TAG_PIXEL, marker_record,  # noqa: E402
                          photon_record, pixel_fields, saturate, weight_word, weights_of)
 
 CASES = Path(__file__).parent / "cases" / "detector_mask"
+MASK_VECTORS = Path(__file__).resolve().parents[1] / "tb" / "mask_vectors"
 
 RUN = 0x1
 PIXEL_OUT = 0x2
@@ -247,3 +249,15 @@ def test_mask_change_in_a_pixel_switches_at_one_record(old, new):
             expected_pixel(table, open_pixel, masks),
             expected_pixel(table, after, [new] * len(after)),
         ]
+
+
+# programs of the bench's mask runs
+
+def test_committed_mask_vectors_match_generator(tmp_path):
+    write_vectors(tmp_path)
+    names = sorted(path.name for path in tmp_path.iterdir())
+    assert names == sorted(path.name for path in MASK_VECTORS.iterdir())
+    for name in names:
+        text = (MASK_VECTORS / name).read_text()
+        assert text.startswith("// written by python3 -m model.make_mask_vectors"), name
+        assert (tmp_path / name).read_text() == text, name
