@@ -273,6 +273,8 @@ module rics_tb;
 
   // port state
   bit [31:0] photon_queue [$];
+  longint flood_left;
+  bit [31:0] flood_record;
   int photon_gap_percent;
   bit photon_pause;
   bit counting_photons;
@@ -701,6 +703,10 @@ module rics_tb;
                  (photon_gap_percent == 0 || random_below(100) >= photon_gap_percent)) begin
       ph_valid <= 1'b1;
       ph_data <= photon_queue[0];
+    end else if (flood_left > 0) begin
+      ph_valid <= 1'b1;
+      ph_data <= flood_record;
+      flood_left--;
     end else begin
       ph_valid <= 1'b0;
     end
@@ -897,6 +903,18 @@ module rics_tb;
     core_clock_on = 0;
     apb_clock_on = 0;
     wait_input_idle(20.0e6);
+    core_clock_on = 1;
+    apb_clock_on = 1;
+  endtask
+
+  // one record a clk_tdc cycle, with clk_core and pclk stopped as in take_burst
+  task automatic take_flood(bit [31:0] record, longint count);
+    flood_record = record;
+    core_clock_on = 0;
+    apb_clock_on = 0;
+    flood_left = count;
+    wait (flood_left == 0 && !ph_valid);
+    repeat (8) @(posedge clk_tdc);
     core_clock_on = 1;
     apb_clock_on = 1;
   endtask
@@ -2049,6 +2067,29 @@ module rics_tb;
     check_counters("overflow");
   endtask
 
+  // PHOTONS at 2^25 - 1, 2^25 and 2^25 + 3, so bit 25 and every lower bit are read at 0 and at 1. Too long for
+  // the sign-off list, so it runs as make photon-counter.
+  task automatic test_photon_counter();
+    longint points [3];
+    longint sent;
+    bit [31:0] record;
+    points = '{(longint'(1) << 25) - 1, longint'(1) << 25, (longint'(1) << 25) + 3};
+    write_table_entry(33, {8'h00, 12'd1, 12'd1});
+    configure(1, 0, 0);
+    apb_expect(PHOTONS_ADDRESS, 32'd0, 32'hFFFF_FFFF, "PHOTONS before the photons");
+    record = make_record(KIND_PHOTON, 9'd33);
+    sent = 0;
+    foreach (points[index]) begin
+      take_flood(record, points[index] - sent);
+      sent = points[index];
+      if (model_photons != sent) fail($sformatf("%0d photons accepted, %0d sent", model_photons, sent));
+      apb_expect(PHOTONS_ADDRESS, 32'(sent), 32'hFFFF_FFFF, $sformatf("PHOTONS after %0d photons", sent));
+    end
+    $display("rics_tb: %0d photons in %0d clk_tdc cycles", sent, tdc_cycle);
+    check_sticky("photon counter");
+    check_counters("photon counter");
+  endtask
+
   // the reference model's vectors
   task automatic test_vectors();
     int file;
@@ -2449,7 +2490,7 @@ module rics_tb;
   function automatic bit test_known();
     case (test_name)
       "workload", "dump_ready", "cut_dump", "mid_frame", "table", "markers", "windows", "registers", "resets",
-      "resets_min", "overflow", "vectors", "mask": return 1;
+      "resets_min", "overflow", "vectors", "mask", "photon_counter": return 1;
       default: return test_name.substr(0, 4) == "mask_";
     endcase
   endfunction
@@ -2561,6 +2602,14 @@ module rics_tb;
 
   initial begin
     @(test_start);
+    if (test_name == "photon_counter") begin
+      test_photon_counter();
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    @(test_start);
     if (test_name.substr(0, 4) == "mask_") begin
       test_mask(test_name.substr(5, test_name.len() - 1));
       test_done = 1;
@@ -2610,6 +2659,8 @@ module rics_tb;
     stream_expected_total = 0;
     stream_seen_total = 0;
     photon_gap_percent = 0;
+    flood_left = 0;
+    flood_record = 32'd0;
     photon_pause = 0;
     counting_photons = 0;
     photons_counted = 0;
@@ -2667,6 +2718,7 @@ module rics_tb;
 
     watchdog_ns = (test_name == "workload" || test_name == "markers" || test_name == "overflow" || test_name == "mask" ||
                    test_name == "mask_count_limit") ? 30.0e6 : 8.0e6;
+    if (test_name == "photon_counter") watchdog_ns = 600.0e6;
     fork
       begin
         #(watchdog_ns);

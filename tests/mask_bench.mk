@@ -7,7 +7,7 @@ MASK_MODELS := $(MASK_BENCH)/cells.v tests/cases/sg13g2_slgcp_1.v \
   $(foreach size,512x64 512x32 512x16,$(MASK_SRAM)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
   $(MASK_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: mask-bench mask-bench-synth mask-bench-netlist
+.PHONY: mask-bench mask-bench-synth mask-bench-netlist photon-counter
 
 # Cell models come from the kit's Liberty, since Verilator leaves the delayed reset net of the recovery check in
 # the kit's flip-flop models undriven, which holds every flip-flop of a netlist in reset. Fill, decap and antenna
@@ -53,3 +53,16 @@ mask-bench-synth: $(MASK_BENCH)/synth/rics_tb
 	$(call mask_runs,$(MASK_BENCH)/synth)
 mask-bench-netlist: $(MASK_BENCH)/final/rics_tb
 	$(call mask_runs,$(MASK_BENCH)/final)
+
+# PHOTONS through bit 25 needs 2^25 photons, too long for sign-off's bench runs, so it runs here on the RTL
+photon-counter: $(MASK_BENCH)/rtl/rics_tb
+	@start=$$(date +%s%N); \
+	$(MASK_BENCH)/rtl/rics_tb +test=photon_counter +period_ns=8.333 +verilator+quiet > $(MASK_BENCH)/rtl/photon_counter.log 2>&1; \
+	tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	if [ "$$(grep -v "^- " $(MASK_BENCH)/rtl/photon_counter.log | tail -n 1)" = "BENCH PASS" ] && \
+	  ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $(MASK_BENCH)/rtl/photon_counter.log; then \
+	  echo "$(MASK_BENCH)/rtl photon_counter: pass, $$((tenths / 10)).$$((tenths % 10)) s"; \
+	else \
+	  echo "$(MASK_BENCH)/rtl photon_counter: FAIL after $$((tenths / 10)).$$((tenths % 10)) s, see $(MASK_BENCH)/rtl/photon_counter.log"; \
+	  exit 1; \
+	fi
