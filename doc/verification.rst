@@ -6,12 +6,12 @@ The top-level testbench ``rics_tb`` drives ``rics`` at its ports only and judges
 Clocks and resets
 -----------------
 
-``clk_core`` runs at the period given by ``+period_ns``, which sign-off sets for each speed grade. The bench counts ``clk_core`` cycles, so its checks and its line figure do not depend on the period. ``clk_tdc`` and ``pclk`` run 0.07% to 0.37% away from 12.5 ns and 20 ns, so that no two clocks keep a fixed phase, and every clock starts at a random phase. Both offsets and phases are drawn from the run's seed and name. Every run starts with all three resets low together and releases them at random times between 140 ns and 180 ns. No output is judged before the resets have been released once. The bench can stop each clock. The ``table`` run stops ``clk_tdc`` and ``clk_core`` to provoke access timeouts. While 2\ :sup:`20` photons go into one pixel (``markers`` and ``mask``), only the binner works, so ``clk_core`` and ``pclk`` stop until the photon queue is empty, which makes that part about four times quicker to simulate.
+``clk_core`` runs at the period given by ``+period_ns``, which sign-off sets for each speed grade. The bench counts ``clk_core`` cycles, so its checks and its line figure do not depend on the period. ``clk_tdc`` and ``pclk`` run 0.07% to 0.37% away from 12.5 ns and 20 ns, so that no two clocks keep a fixed phase, and every clock starts at a random phase. Both offsets and phases are drawn from the run's seed and name. Every run starts with all three resets low together and releases them at random times between 140 ns and 180 ns. No output is judged before the resets have been released once. The bench can stop each clock. The ``table`` run stops ``clk_tdc`` and ``clk_core`` to provoke access timeouts. While 2\ :sup:`20` photons go into one pixel (``markers`` and ``mask``), only the binner works, so ``clk_core`` and ``pclk`` stop until the photon queue is empty, which makes that part about four times quicker to simulate. ``photon_counter`` stops them in the same way while its 2\ :sup:`25` photons flow.
 
 Stimulus
 --------
 
-Photon records come from a queue that the photon port driver presents at full rate (one record a ``clk_tdc`` cycle) unless a run asks for idle cycles. The ignored bits of every record are random. ``res_ready`` is held high, driven at random with a given probability, or driven from a repeating pattern. The APB driver makes one transfer at a time, with a setup and an access phase, waits for ``apb_pready``, and checks ``apb_pslverr`` where the outcome is known. Configuration changes are made while the photon port is idle and the core has sent every word, so the model can apply them at once.
+Photon records come from a queue that the photon port driver presents at full rate (one record a ``clk_tdc`` cycle) unless a run asks for idle cycles. For ``photon_counter`` the driver repeats one record a given number of times at full rate, without a queue. The ignored bits of every record are random. ``res_ready`` is held high, driven at random with a given probability, or driven from a repeating pattern. The APB driver makes one transfer at a time, with a setup and an access phase, waits for ``apb_pready``, and checks ``apb_pslverr`` where the outcome is known. Configuration changes are made while the photon port is idle and the core has sent every word, so the model can apply them at once.
 
 Scoreboard
 ----------
@@ -113,6 +113,8 @@ The runs use little correlation work except ``workload``: frames of two to four 
      - 5.6 s
 
 These are the twelve runs of ``design.json``, the most that sign-off takes. They took 28.6 s together in that sign-off run (``rtl_simulation_s``), under the 40 s that the sign-off bench allows. On the synthesized and routed netlists of the trial layout with the spare pool they passed sign-off's gate-level check (``signoff run --only gatesim``), from three random starts and from all ones.
+
+One more run, ``photon_counter``, is not in ``design.json``, since it alone takes longer than the 40 s that the sign-off bench allows for all runs. ``make photon-counter`` runs it on the RTL, built as for ``make mask-bench``. It sends 2\ :sup:`25` + 3 photons of one table entry at one record a ``clk_tdc`` cycle, with ``ph_valid`` held high, and reads ``PHOTONS`` over APB after 2\ :sup:`25` - 1, 2\ :sup:`25` and 2\ :sup:`25` + 3 of them, so that bits 0 to 24 read all ones and then all zeros, and bit 25 reads 0 and then 1. Each read must equal the number of photons sent and the model's count. The counters and ``PHOTON_OVERFLOW``, set by the photons past 2\ :sup:`20` in the open pixel, are checked at the end. The run took 54.1 s on the RTL (33,554,573 ``clk_tdc`` cycles), after a build of 59 s. On a copy of the RTL with the output of ``PHOTONS`` bit 25 held at 0 (the mutant of the second draw below), built and run by the same target, it failed after 59.7 s: ``PHOTONS`` read 0x0000_0000 after 2\ :sup:`25` photons and 0x0000_0003 after 2\ :sup:`25` + 3.
 
 Each test runs in a process of its own. The simulator inlines every task into the process that calls it, and with all tests in one process the bench took about ten minutes to compile; now it takes about one.
 
@@ -384,10 +386,10 @@ Before the checks for the survivors below were added, the same draws caught 28 o
      - survives. The table's address register then takes the held access address in every idle cycle, so it holds that address when the access starts. It differs only for an access that starts in the ``clk_tdc`` cycle after a photon is accepted, which needs ``RUN`` to fall and the photon port to close for a flush in the cycle in which the access request arrives. The ports cannot time that (see Not covered).
    * - 2
      - ``tdc_port.sv:90``: ``PHOTONS`` bit 25 stuck at 0
-     - survives. The bit is first set by photon 2\ :sup:`25`, about two minutes of simulation at the bench's fastest photon rate, which no run of the sign-off list can afford.
+     - caught by ``photon_counter`` (``make photon-counter``, outside sign-off, 54.1 s): ``PHOTONS`` reads 0x0000_0000 instead of 0x0200_0000 after 2\ :sup:`25` photons. The bit is first set by photon 2\ :sup:`25`, which no run of the sign-off list can afford, so sign-off's draw still counts the mutant as a survivor.
    * - 2
      - ``tdc_port.sv:96``: the increment of ``PHOTONS`` bit 31 stuck at 0
-     - survives, as above: it needs 2\ :sup:`31` photons, about two hours of simulation.
+     - survives. The bit is first set by photon 2\ :sup:`31`, 64 times the photons of ``photon_counter``: about 58 minutes of simulation at its rate, too long for sign-off and for ``make photon-counter``.
    * - 2
      - ``pixel_fifo.sv:121``: the write side's ``WRITE_RELEASE`` state never matched
      - survives. The write side of the pixel FIFO opens as soon as it has cleared its pointer, without waiting for the read side to leave its acknowledge state. ``ph_ready`` then rises about five ``clk_tdc`` cycles earlier after a reset, still within the 20 cycles that the interface allows, and the records taken in those cycles wait in the FIFO behind the flush, in order.
@@ -431,6 +433,8 @@ Continuous integration
      - ``signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants``, the twelve runs with coverage and the default draw of mutants
    * - ``mask-bench``
      - ``make mask-bench``, the eleven mask programs on the RTL with the weight-table reads counted
+   * - ``photon-counter``
+     - ``make photon-counter``, the long run that counts 2\ :sup:`25` + 3 photons on the same build
    * - ``synthesis``, ``place``
      - ``make synth place``, the flow through global placement
    * - ``table-pins``, ``floorplan-targets``
@@ -445,6 +449,6 @@ Not covered
 * A status event and its write-1-to-clear in the same ``pclk`` cycle, and two ``CONTROL`` writes during one transfer, are not provoked.
 * ``LANES`` other than the built value: the bench does not override parameters.
 * The weight-table reads of the mask programs are counted only by the targets of ``tests/mask_bench.mk``, since the count needs a ``bind`` into the macro. Sign-off's bench, gate-level, coverage and mutant runs check the mask programs at the ports alone, so a table enabled for a masked photon is found only by those targets.
-* ``PHOTONS`` bits 25 to 31 are not reached: the counter needs 2\ :sup:`25` photons, about two minutes of simulation, to set bit 25.
+* ``PHOTONS`` bits 25 to 31 are not reached in sign-off's runs. Bit 25 is checked only by ``make photon-counter`` (2\ :sup:`25` + 3 photons, 54 s), and bits 26 to 31 by no run: bit 26 needs 2\ :sup:`26` photons, about two minutes of simulation, and bit 31 needs 2\ :sup:`31`, about an hour.
 * A lost reset of the mask applied in ``clk_tdc`` is not visible at the ports, since the mask is loaded with ``RUN`` in every transfer and ``RUN`` resets to 0 with it.
 * The applied mask acts one ``clk_tdc`` cycle before the binner's registered copy of ``RUN``. When ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask, read from the table and added to a pixel that the stop then discards. Nothing changes at the ports, and the bench allows that one read.

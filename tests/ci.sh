@@ -26,6 +26,7 @@ step model python3 -m pytest -q tests
 step units bash tests/unit/run.sh
 step signoff-function signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step mask-bench make mask-bench MASK_BENCH=build/ci/mask_bench
+step photon-counter make photon-counter MASK_BENCH=build/ci/mask_bench
 step synthesis make synth
 step place make place
 step table-pins make check-table-pins
