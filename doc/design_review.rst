@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, a review of the 133 MHz speed grade added SG1 to SG4, and a review of ECO 1 (the detector mask of release 1.3) added E1 to E5. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
+The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, a review of the 133 MHz speed grade added SG1 to SG4, a review of ECO 1 (the detector mask of release 1.3) added E1 to E5, and a review of release 2.0 (ECO 1 in the RTL, and spare cells) added S1 to S5. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +146,7 @@ The plan was reviewed against the statement of work before any design work. Each
      - The release testbench writes 0xFFFF_FFFE to ``CONTROL`` and expects 0x0000_3F02, and fails when ``INFO[31:4]`` is not 0. Software of release 1.2 that writes ones to reserved bits also sees a change.
      - serious
      - The patch changes exactly those expectations in the patched copy of the release testbench (0x0000_3F0E, ``REVISION`` 1). The interface states that release 1.2 software is unaffected when it writes the reserved bits as 0.
-     - every run of the release testbench on the patched RTL (``bench`` and ``gatesim`` of ``rics_eco1``), mask bench ``registers``
+     - every run of the testbench (``bench`` and ``gatesim`` of ``rics_eco1`` in release 1.3, of ``rics`` and ``rics_133`` from release 2.0), mask bench ``registers``
    * - E4
      - A mask change while ``RUN`` is 1 reaches ``clk_tdc`` after a synchronizer delay, so photons of the pixel in progress are binned or not by chance.
      - minor
@@ -157,3 +157,28 @@ The plan was reviewed against the statement of work before any design work. Each
      - minor
      - The netlists are compared by random simulation of every net, with the registers as leaves, and only gates whose function has no equal in the released layout are copied, cut at equal nets. The ECO's own targets come from a trial run of the script.
      - run route-19 (30 gates and 6 flip-flops copied, 13 gates removed), goals of ``rics_eco1`` and ``rics_133_eco1``
+   * - S1
+     - One tie cell per cluster drives 21 inputs, 13 over the fanout limit of 8. Marked ``dont_touch``, nothing splits it, and if tie repair did, it would add cells outside the pool that a metal-only change cannot add later. The listed kinds also added up to 15 cells, not 16.
+     - serious
+     - Four tie-low cells per cluster drive the nets ``spare_C_low0`` to ``_low3`` with at most 6 of the cluster's 23 or 24 inputs each. The ties and their nets are ``dont_touch`` and placed with the pool, and tie repair and tie sharing leave them alone. A cluster has 18 cells and 217.7 um2.
+     - floorplan check (tie-net loads at most 7, on the placed and on the final database), ``make spare-faults`` (a tie net with 8 loads fails it), sign-off ``electrical``
+   * - S2
+     - The pool adds about 0.45 points of starting utilization in the frozen outline, and the die goal leaves no room for the two rows that would restore it, so the 52% target would be missed without a word.
+     - serious
+     - The pool is 43 clusters, 9,743 um2: 52.44% starting utilization with it and 52.15% without it over the frozen outline's core, the target's measure. The floorplan stage reports both, and the figures over the rows' core (52.68% and 52.38%).
+     - floorplan report, specification (Spare cells)
+   * - S3
+     - A used spare flip-flop keeps its ``spare_`` name, runs on an ungated clock with a multiplexer for its enable, and stands for an RTL register below a clock gate. A trial on release 2.0 alone, where no spare is observable, cannot show that the equivalence check accepts that.
+     - serious
+     - Before the release, a trial metal-only change builds ``CONTROL[4]`` below the held-data clock gate, with its read-back, from a spare flip-flop, both spare multiplexers and three spare gates of cluster ``w0``, against a patched copy of the RTL, with no cell added, removed, moved or resized.
+     - ``make trial-signoff`` (``equiv``, ``rtl``, and ``frozen`` with ``base_layers`` kept, with ``routing``, ``antenna`` and ``electrical``), runs route-21 and route-22
+   * - S4
+     - Each of ECO 1's six flip-flops was below a clock gate, so each needs a spare MUX2 for its enable, plus the photon path's own select: 7 MUX2, where three west-end clusters held three.
+     - minor
+     - Two MUX2 in every cluster. The six west-end clusters hold two flip-flops each (``pclk`` and ``clk_tdc``), and within 150 um of the registers that ECO 1 touched the pool holds at least 36 gates (7 of them MUX2), 6 flip-flops in ``pclk`` and ``clk_tdc``, and 3 buffers.
+     - floorplan check (the west-end capacity, measured on the placed design)
+   * - S5
+     - The grid covered the channel only, while standard cells also lie at the free ends of both macro rows: a cell near the south edge at the south-east end was about 290 um from the nearest cluster. The 150 um distance at the west end depends on where the placer puts the registers.
+     - minor
+     - The clusters stand on every row that can hold standard cells: two staggered rows in the channel and a line along each of the four free ends. The floorplan stage stops when any row point is more than 250 um from a cluster.
+     - floorplan check (every standard cell within 250 um of a cluster, and the west-end capacity, on the placed and on the final database)

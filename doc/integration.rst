@@ -3,35 +3,36 @@ Integration notes
 
 ``rics`` is Hornstone-RICS, a lifetime-filtered raster image correlation engine, as one flat hard block in IHP SG13G2. It takes photon records from the TDC array on its south edge and sends pixels and correlation sums to the host link on its north edge. It is configured over APB, runs on three mutually asynchronous clocks, and contains nine SRAM macros of the kit. This chapter gives what the chip needs to place, supply, clock, reset, time and test the block. The behaviour at the ports is specified in the interface chapter.
 
-This chapter describes release 1.3, which is release 1.2's layout with ECO 1 (the detector mask) applied. Measured figures are from run |run| (commit |commit|), the release run of release 1.3, which built release 1.2 from an empty build folder, applied ECO 1 to its final database and signed off both grades of both databases. The figures are those of the ECO 1 database unless a release 1.2 figure is named.
+This chapter describes release 2.0, a new layout of the release 1.3 function with a pool of spare cells for metal-only changes. Measured figures are from run |run| (commit |commit|), the release run of release 2.0, which built the block from an empty build folder and signed off both grades.
 
-ECO 1
------
+Release 2.0
+-----------
 
-ECO 1 changes the function at the registers only (interface chapter, Registers and Photon port): ``CONTROL[3:2]`` is ``DETECTOR_MASK`` and ``INFO[7:4]`` is ``REVISION``, which reads 1. For the chip, release 1.3 differs from release 1.2 as follows.
+Release 2.0 has the function of release 1.3 (interface chapter): ``CONTROL[3:2]`` is ``DETECTOR_MASK`` and ``INFO[7:4]`` is ``REVISION``, which still reads 1. The detector mask, which release 1.3 added to release 1.2's layout as ECO 1, is now in the RTL, and the block is placed and routed anew for a new mask set. For the chip, release 2.0 differs from release 1.3 as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - release 1.3 against release 1.2
+     - release 2.0 against release 1.3
    * - ports, pins, pin orders, outline, macros, grid
-     - unchanged; the LEF abstract is byte for byte release 1.2's (run |run|)
+     - unchanged; the pins keep the orders of release 1.1 (``make pin-order``)
    * - netlist and layout
-     - 39 cells added and 13 removed in the west end beside the register file and the binner, no released cell moved or resized, 125 nets routed again; fill cells only in the freed gaps (``eco1_fill_*``)
+     - all new: the same function synthesized and placed again, with 780 spare cells in 43 clusters (Spare cells)
    * - clocks
-     - six new flip-flops, four on leaves of the ``pclk`` held-data clock gate and two ``clk_tdc`` flip-flops on a new leaf buffer (``eco1_clock_leaf_0``) at the level of the other ``clk_tdc`` leaves; the ``clk_core`` tree is untouched and its figures equal release 1.2's
+     - a new tree on the same plan (trunk, taps, macro offsets); 49 spare flip-flops are sinks on ungated branches, 34 of them on ``clk_core`` outside the scheduled groups
    * - scan
-     - chain 6 (``clk_tdc``) has 868 flip-flops, 2 more, and chain 7 (``pclk``) 145, 4 more; the ports and the other chains are unchanged
-   * - timing
-     - a new ``clk_tdc`` input path from ``ph_data[8]`` within the photon port's 5.0 ns budget (|new path slack| at the slow corner); the ``clk_tdc`` and ``pclk`` arrival figures move by at most 2 ps
+     - the same eight chains and ports; every spare flip-flop is on the chain of its clock, so the chains are longer (Scan)
+   * - timing, power and drop
+     - the figures of run |run| in this chapter and in the skew tables
    * - views
-     - the views of the ECO database, built by ``make eco1-views`` into ``build/eco1/flow/views/``, with the same names as release 1.2's
-   * - power and drop
-     - |power| and |power 133| on the workloads, with the drops in Supply
+     - the same files (Hand-off views), built from the new database
 
-Software of release 1.2 sees no change as long as it writes ``CONTROL[3:2]`` as 0. Release 1.2's database still builds from the same checkout (``make all-flow``, ``make views``), and its figures are in that release's record (route-18).
+Spare cells
+-----------
+
+The cells named ``spare_*`` serve metal-only changes and must be kept: they are neither removed, resized nor moved by the chip's flow, and their tie cells and tie nets stay as they are. A cluster ``spare_C`` holds a scan flip-flop with reset (two in the west-end clusters ``w0`` to ``w5``, on ``pclk`` and ``clk_tdc``), two inverters, two NAND2, two NOR2, an AOI21, two MUX2, an XOR2, a buffer of drive 4, two antenna diodes and four tie-low cells. Every gate input is tied low and every gate output is open. The spare flip-flops are clocked, reset and scanned like the other flip-flops of their domain, with ``D`` tied low, so they add clock sinks and scan hops but no function: in ``func`` mode their outputs reach only the next scan flip-flop, which ``scan_en`` deselects. A later change of the block's function is made in the metal and via layers alone, by rewiring these cells (specification, Metal-only changes).
 
 Outline and pins
 ----------------
@@ -461,7 +462,7 @@ In each macro ``A_DLY`` is tied high, ``A_REN`` is tied high and the bit mask ``
 Hand-off views
 --------------
 
-``make eco1-views`` builds the hand-off views of release 1.3 from the ECO database into ``build/eco1/flow/views/``, and ``make views`` those of release 1.2 into ``build/flow/views/``. GRADE is ``rics`` (``clk_core`` at 8.333 ns) or ``rics_133`` (7.5 ns), and CORNER is slow_1p08V_125C or fast_1p32V_m40C.
+``make views`` builds the hand-off views into ``build/flow/views/``. GRADE is ``rics`` (``clk_core`` at 8.333 ns) or ``rics_133`` (7.5 ns), and CORNER is slow_1p08V_125C or fast_1p32V_m40C.
 
 .. list-table::
    :header-rows: 1
@@ -495,18 +496,18 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 * The inside of the SRAMs in LVS, where they are black boxes.
 * The two pixel FIFO pointer clears, which are listed as crossings with a reason and not verified.
 * Glitch power. The power figure comes from the bench workload's activity.
-* The bench run ``overflow``, which stays outside the sign-off list because of its length.
-* Three mutants that survive in the sign-off draw. Two have no port-visible effect that the specification fixes, and the third is caught only by ``overflow``.
+* Seven surviving mutants, one of the sign-off draw's control logic and six of a second draw (``--seed 2``), each listed with its reason in the verification plan. Five change nothing at the ports that the interface fixes, and the other two are bits 25 and 31 of ``PHOTONS``, which sign-off's runs are too short to reach (bit 25 is caught by ``make photon-counter`` outside sign-off).
+* The weight-table reads of the mask programs, which only the own targets of the mask bench count (Verification, Not covered).
 * Missing resets. The four-state reset simulation finds control outputs that are unknown, not resets that are absent.
 * A table access while a record is in the binner pipeline, which cannot be timed from the ports, a status event and its write-1-to-clear in the same ``pclk`` cycle, two ``CONTROL`` writes during one transfer, and any ``LANES`` other than the built value (Verification, Not covered).
 * Capture with ``scan_mode`` at 1 and ``scan_en`` at 0, which is not a mode of the constraints. Only ``func`` and ``shift`` are timed.
 * The block's drop with a chip grid that reaches only some of the TopMetal1 pins. Sign-off holds every pin shape at the supply, and the block's 1% share rests on the estimate in Supply.
-* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, so the clearance is the project's own measurement (``make route-plan`` with ``STAGE=final``): 0.69 um to a strap and 0.46 um to a via pad, against the rule's 0.42 um, on route-17's final database, which is byte for byte release 1.2's database of run |run|. The ECO held the trunk's wires as special wiring while it routed and put them back unchanged, and the clearance was not measured again on the ECO database.
+* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, so the clearance is the project's own measurement (``make route-plan`` with ``STAGE=final``): 1.95 um to a strap and 0.58 um to a via pad, against the rule's 0.42 um, on the final database of route-21's rebuilt trial layout, which is byte for byte that of run |run|.
 
 .. figures of the release run
 
-.. |run| replace:: route-20
-.. |commit| replace:: 9f5b962
+.. |run| replace:: route-22
+.. |commit| replace:: 2af8aa3
 
 .. outline, macros and pins
 
@@ -539,57 +540,56 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |tm1 straps| replace:: 51
 .. |tm1 first vss| replace:: 27.88
 .. |tm1 y| replace:: 10.71 to 870.03
-.. |power| replace:: 49.2 mW
-.. |ir vdd mv| replace:: 0.96 mV
-.. |ir vss mv| replace:: 1.06 mV
-.. |ir vdd pct| replace:: 0.080%
-.. |ir vss pct| replace:: 0.089%
-.. |run 133| replace:: route-20
-.. |power 133| replace:: 53.9 mW
-.. |ir vdd mv 133| replace:: 1.06 mV
-.. |ir vss mv 133| replace:: 1.18 mV
-.. |ir vdd pct 133| replace:: 0.089%
-.. |ir vss pct 133| replace:: 0.099%
+.. |power| replace:: 50.1 mW
+.. |ir vdd mv| replace:: 0.99 mV
+.. |ir vss mv| replace:: 0.91 mV
+.. |ir vdd pct| replace:: 0.082%
+.. |ir vss pct| replace:: 0.076%
+.. |run 133| replace:: route-22
+.. |power 133| replace:: 54.9 mW
+.. |ir vdd mv 133| replace:: 1.09 mV
+.. |ir vss mv 133| replace:: 1.01 mV
+.. |ir vdd pct 133| replace:: 0.091%
+.. |ir vss pct 133| replace:: 0.084%
 
 .. clock arrivals
 
 .. |cap clk_core| replace:: 38.3 fF
-.. |cap clk_tdc| replace:: 89.3 fF
-.. |cap pclk| replace:: 79.7 fF
-.. |core mean slow| replace:: 1.845
-.. |core min slow| replace:: 1.672
-.. |core max slow| replace:: 2.056
-.. |core mean fast| replace:: 0.838
-.. |core min fast| replace:: 0.755
-.. |core max fast| replace:: 0.938
-.. |macros mean slow| replace:: 1.522
-.. |macros min slow| replace:: 1.472
-.. |macros max slow| replace:: 1.584
-.. |macros mean fast| replace:: 0.668
-.. |macros min fast| replace:: 0.611
-.. |macros max fast| replace:: 0.707
-.. |tdc mean slow| replace:: 0.950
-.. |tdc min slow| replace:: 0.910
-.. |tdc max slow| replace:: 0.998
-.. |tdc mean fast| replace:: 0.424
-.. |tdc min fast| replace:: 0.397
-.. |tdc max fast| replace:: 0.464
-.. |apb mean slow| replace:: 1.034
-.. |apb min slow| replace:: 1.011
-.. |apb max slow| replace:: 1.064
-.. |apb mean fast| replace:: 0.445
-.. |apb min fast| replace:: 0.431
-.. |apb max fast| replace:: 0.460
-.. |offsets slow| replace:: 0.255 to 0.366 ns
-.. |offsets fast| replace:: 0.125 to 0.221 ns
+.. |cap clk_tdc| replace:: 95.0 fF
+.. |cap pclk| replace:: 79.6 fF
+.. |core mean slow| replace:: 1.834
+.. |core min slow| replace:: 1.563
+.. |core max slow| replace:: 2.033
+.. |core mean fast| replace:: 0.830
+.. |core min fast| replace:: 0.716
+.. |core max fast| replace:: 0.918
+.. |macros mean slow| replace:: 1.521
+.. |macros min slow| replace:: 1.447
+.. |macros max slow| replace:: 1.583
+.. |macros mean fast| replace:: 0.672
+.. |macros min fast| replace:: 0.651
+.. |macros max fast| replace:: 0.688
+.. |tdc mean slow| replace:: 0.977
+.. |tdc min slow| replace:: 0.933
+.. |tdc max slow| replace:: 1.012
+.. |tdc mean fast| replace:: 0.431
+.. |tdc min fast| replace:: 0.407
+.. |tdc max fast| replace:: 0.457
+.. |apb mean slow| replace:: 0.968
+.. |apb min slow| replace:: 0.898
+.. |apb max slow| replace:: 1.052
+.. |apb mean fast| replace:: 0.423
+.. |apb min fast| replace:: 0.392
+.. |apb max fast| replace:: 0.453
+.. |offsets slow| replace:: 0.252 to 0.387 ns
+.. |offsets fast| replace:: 0.140 to 0.176 ns
 
 .. timing
 
-.. |shift hold| replace:: +0.047 ns
-.. |new path slack| replace:: +5.263 ns
+.. |shift hold| replace:: +0.062 ns
 
 .. scan chains
 
-.. |chain core| replace:: 649
-.. |chain tdc| replace:: 868
-.. |chain apb| replace:: 145
+.. |chain core| replace:: 654 or 655
+.. |chain tdc| replace:: 877
+.. |chain apb| replace:: 151

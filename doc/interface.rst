@@ -254,7 +254,7 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
 
 Counters are reset by the reset of their own domain.
 
-**Release 1.2 software.** Bits 3:2 of ``CONTROL`` and bits 7:4 of ``INFO`` were reserved in release 1.2. Software written for release 1.2 sees no change as long as it writes bits 3:2 of ``CONTROL`` as 0. ``REVISION`` reads 0 in release 1.2 and 1 in release 1.3.
+**Release 1.2 software.** Bits 3:2 of ``CONTROL`` and bits 7:4 of ``INFO`` were reserved in release 1.2. Software written for release 1.2 sees no change as long as it writes bits 3:2 of ``CONTROL`` as 0. ``REVISION`` reads 0 in release 1.2, and 1 in releases 1.3 and 2.0, which have the same function.
 
 **Live status bits.** ``TDC_RESET`` and ``CORE_RESET`` show the other domains' resets as seen in ``pclk`` through synchronizers. ``TDC_BLOCKED`` and ``CORE_BLOCKED`` show a handshake held by an access that timed out. ``CONFIG_BUSY`` is set while a configuration transfer to either domain is in progress.
 

@@ -1,7 +1,7 @@
 Specification
 =============
 
-Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope. Photon records from the TDC are binned into pixels through a lifetime-filter table. Every pixel is sent to the host and written into a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums. After a window of 1 to 64 frames the sums are streamed to the host. The block is one flat level, ``rics``, in IHP SG13G2, with three asynchronous clocks and nine SRAM macros. The behaviour at the ports and registers is specified in the interface chapter. This chapter describes release 1.3, the routed layout of release 1.2 with ECO 1 applied (ECO 1).
+Hornstone-RICS is a lifetime-filtered raster image correlation engine for a confocal FLIM-FCS microscope. Photon records from the TDC are binned into pixels through a lifetime-filter table. Every pixel is sent to the host and written into a ring of recent lines, and a correlator adds the products of each new line with the 15 lines before it into 512 lag sums. After a window of 1 to 64 frames the sums are streamed to the host. The block is one flat level, ``rics``, in IHP SG13G2, with three asynchronous clocks and nine SRAM macros. The behaviour at the ports and registers is specified in the interface chapter. This chapter describes release 2.0, a new layout of the release 1.3 function with a pool of spare cells (Release 2.0 and the detector mask, Spare cells).
 
 Units
 -----
@@ -365,11 +365,106 @@ The Metal5 straps over the rows tie the TopMetal1 straps together along the rows
 
 Each strap sits in the middle of a row, between two rails. The grid generator makes no via between a rail and a Metal5 strap that runs along it, and it drops a rail's stack to TopMetal1 wherever a Metal5 strap of either net lies in its path, even one of its own net. A strap over a rail therefore leaves that rail unconnected, and the generator stops with PDN-0178 (one remaining channel around each strap) and PDN-0179. With the straps between the rails, every rail keeps all its stacks. The strap pairs are placed from the rows and the macro rows by query, with the channel's centre line, where the trunk buffers stand, midway between two pairs. The router can still lay a trunk segment on another Metal5 track, and the clearance between the trunk's wires and the straps, at least the trunk's 0.42 um spacing, is measured by ``make route-plan`` on the routed database.
 
-ECO 1
------
+Release 2.0 and the detector mask
+---------------------------------
 
-ECO 1 adds the detector mask (Binner, Register file and handshakes) to the routed layout of release 1.2. The RTL, model and tests of release 1.2 stay as they are, and ``make`` still builds and signs off the release 1.2 database. The ECO's changes to the RTL, model and tests are a patch (``eco/eco1/eco1.patch``) that ``make eco1-copy`` applies to a copy in ``build/eco1/``, and the ECO itself is a script (``eco/eco1/eco1.tcl``) on the release's final database, which writes a database of its own.
+Release 1.3 added the detector mask (Binner, Register file and handshakes) to the routed layout of release 1.2 as ECO 1, which added 39 cells and removed 13. Release 2.0 is a new layout for a new mask set. The RTL freeze of release 1.2 is opened for this one change, and its reason is release 1.3: the RTL, the model and the tests take ECO 1's patch exactly as release 1.3 signed it off (run route-20), and nothing else. The function is that of release 1.3, and ``INFO[7:4]`` (``REVISION``) still reads 1. ``LANES`` stays 4, and the outline, pins and pin orders, macro places, power grid, clock plan and port budgets stay as in release 1.2. Release 1.3 is built from its own commit.
 
-The patched RTL is synthesized by the release's script. Synthesis maps the flat design anew, so gate and net names, and the gates chosen for unchanged logic, differ from the release netlist. ``eco/eco1/compare_netlists.py`` therefore compares the two netlists by function. It simulates every net of the patched netlist and of the released layout's netlist with random patterns, with register outputs, macro outputs and input ports as leaves of the same name in both. Each register, macro input or output port whose function differs, and each new register, gets the gates of its cone that have no equal in the released layout, cut at nets whose function some released net carries. The ``apb_prdata`` bits thus take only their changed select terms (E5). Released gates whose only loads were the changed pins are removed.
+Spare cells
+-----------
 
-The ECO script places each new cell in the free span nearest the mean of its connections, from filler cells or the site of a removed gate, with every released cell where it is. Only the fillers under new cells are removed, and only the freed gaps are filled again, under the prefix ``eco1_fill_`` (E1). A new flip-flop goes beside a leaf of its clock that has fewer than 8 sinks, and on a reset net with room. Where none is within 60 um, a buffer of the kind that drives the neighbouring leaves is added on the nearest branch with room, at the level of the other leaves, and serves the new flip-flops of that clock (E2). Each new flip-flop is a scan flip-flop and goes into the chain of its clock just ahead of the nearest flip-flop of that clock, never between the two stages of a synchronizer. A net that the change takes over the fanout limit gets a buffer for its new loads. Fanout, slew and capacitance are checked on every touched net, hold is checked on every new endpoint in both modes with a delay cell added where it is under 0.06 ns, and only the touched nets are routed again. The freed sites, the added cells and the rerouted nets are in the ECO's report (``reports/eco1_changes.txt``), and sign-off compares the result with the release database in its frozen check.
+The layout carries a pool of spare cells, so that a later functional change can be made in the metal and via layers alone. The spares stand in clusters. A cluster holds the kinds of cell that ECO 1's netlist difference used, in about its proportions, with a multiplexer for the enable of each spare flip-flop and a buffer for a long new net (S1, S4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 10 42
+
+   * - instance
+     - cell
+     - count
+     - connection
+   * - ``spare_C_flop0``
+     - ``sg13g2_sdfrbpq_1``
+     - 1 (2 in ``w0`` to ``w5``)
+     - clock from an ungated branch of its domain's tree, reset from the domain's reset tree, in a scan chain of its clock; ``D`` tied low
+   * - ``spare_C_inv0``, ``_inv1``
+     - ``sg13g2_inv_1``
+     - 2
+     - inputs tied low, output open
+   * - ``spare_C_nand0``, ``_nand1``
+     - ``sg13g2_nand2_1``
+     - 2
+     - inputs tied low, output open
+   * - ``spare_C_nor0``, ``_nor1``
+     - ``sg13g2_nor2_1``
+     - 2
+     - inputs tied low, output open
+   * - ``spare_C_aoi0``
+     - ``sg13g2_a21oi_1``
+     - 1
+     - inputs tied low, output open
+   * - ``spare_C_mux0``, ``_mux1``
+     - ``sg13g2_mux2_1``
+     - 2
+     - inputs tied low, output open
+   * - ``spare_C_xor0``
+     - ``sg13g2_xor2_1``
+     - 1
+     - inputs tied low, output open
+   * - ``spare_C_buf0``
+     - ``sg13g2_buf_4``
+     - 1
+     - input tied low, output open
+   * - ``spare_C_diode0``, ``_diode1``
+     - ``sg13g2_antennanp``
+     - 2
+     - unconnected
+   * - ``spare_C_tie0`` to ``_tie3``
+     - ``sg13g2_tielo``
+     - 4
+     - drive the nets ``spare_C_low0`` to ``_low3``, at most 7 inputs each
+
+A cluster has 18 cells and 217.7 um2, and a cluster with two flip-flops 19 cells and 281.2 um2. The 23 inputs of a cluster (24 with two flip-flops) are spread over the four tie nets, 6 at most on each, below the fanout limit of 8, so no tie cell is ever split by repair and none is needed later (S1). The spare gates, the tie cells and the tie nets are ``dont_touch``, so timing repair, buffering and tie repair leave them as placed. The spare flip-flops are not, because a ``dont_touch`` flip-flop stops the tree builder from connecting its clock. Every spare cell is placed fixed, so the flip-flops keep their places too. A spare flip-flop takes no part in the function: its output reaches only the next scan flip-flop of its chain, which ``scan_en`` deselects in the ``func`` mode.
+
+The clusters stand at fixed places found from the rows, the macros with their halos and the clock trunk's line, and are placed and fixed at the floorplan stage, before global placement. Every row that can hold standard cells is served: the central channel and the four free ends of the macro rows. The reach is 250 um (Manhattan, cell centre to cluster centre), and the plan keeps 40 um of it in hand.
+
+* In the channel (442 um of rows) two rows of clusters run 145 um either side of the trunk line, at a pitch of at most 260 um, and staggered by half the pitch. A cell on the channel's edge is then within 76 um plus half the pitch of a cluster, and a cell on the trunk line within 145 um plus a quarter of it. With 15 steps along the 3,849.6 um core the pitch is 256.6 um, and the worst row point is 217.2 um from a cluster, at the channel's east end.
+* Each free end of a macro row (about 208 um of rows) has one line of clusters along its middle, at most 212 um apart.
+* At the west end, where the register file, the binner, the pixel FIFO and the APB logic lie, the south row runs at half the pitch, and its first six clusters (``w0`` to ``w5``, from 138 to 780 um east of the core's edge) hold a ``pclk`` and a ``clk_tdc`` flip-flop each. Within 150 um of the registers that ECO 1 touched the pool then holds enough for a change of ECO 1's size: 36 gates (7 of them MUX2), 6 flip-flops in ``pclk`` and ``clk_tdc``, and 3 buffers (S4).
+
+The grid clusters are named ``g00`` upward from west to east. Their flip-flops are on ``clk_core``, except in the three clusters of the south-west end, where the photon port's ``clk_tdc`` registers lie and no ``clk_core`` register does, which are on ``clk_tdc``. The spare ``clk_core`` flip-flops are sinks outside the scheduled groups, for skew and insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pool
+     - clusters
+     - cells
+     - flip-flops (``clk_core`` / ``clk_tdc`` / ``pclk``)
+     - area
+   * - channel, two rows
+     - 28 grid and 6 west-end
+     - 618
+     - 28 / 6 / 6
+     - 7,784 um2
+   * - free ends
+     - 9
+     - 162
+     - 6 / 3 / 0
+     - 1,960 um2
+   * - all
+     - 43
+     - 780
+     - 34 / 9 / 6
+     - 9,743 um2
+
+The outline stays as frozen, and the die area goal leaves no room to grow it, so the pool costs utilization (S2). Starting utilization is counted over the core of the frozen outline (3,850 x 861.84 um), as the 52% target was set at RTL freeze. It is 52.15% without the pool and 52.44% with it, below the 52.5% that the pool may take. Over the core that the rows cover, which ends at the last whole row (3,849.6 x 858.06 um), the same cells give 52.38% and 52.68%. The floorplan stage reports all four figures, and the floorplan check holds the pool's number, kinds, places, fixed state and tie-net loads, and both reaches, on the placed design (S5).
+
+Metal-only changes
+------------------
+
+A functional change after release 2.0 is made in the metal and via layers alone: spare cells are rewired, and no cell is added, removed, moved or resized. The change to the RTL comes as a patch applied to a copy, which the release's script synthesizes, and the rewiring as an edit list that ``eco/metal_eco.tcl`` applies to the routed final database.
+
+An edit connects one pin of a spare cell, or of a released cell, to a net. The net is named by what survives a rebuild of the layout: a port, a pin of a named register or spare cell, a net that synthesis names from the RTL, or a logic function of ports and register outputs, which the script finds among the layout's nets by random simulation. The script takes the spare cells and nets that it rewires off ``dont_touch``, refuses any edit that would add, remove, move or resize a cell, and compares the edited netlist with the patched netlist by random simulation before it routes. Only the touched nets are routed again, incrementally, with the clock trunk's non-default-rule wires held as special wiring. No antenna repair runs, since it adds diodes: a violation on a new net is fixed by a layer change or by wiring a spare diode of the cluster, and the script fails on any that is left. Slew, capacitance, fanout and slack are checked on every touched net.
+
+A used spare flip-flop keeps its ``spare_`` name and its ungated clock. Where it stands for an RTL register below a clock gate, a spare multiplexer gives it the enable, and sign-off's equivalence check proves the two equal (S3). The trial change that proves the pool before the release is a test input (``tests/cases/trial_eco/``): it adds ``CONTROL[4]`` as a read-write bit below the held-data clock gate of the register file, with its read-back, from the ``pclk`` flip-flop, both multiplexers, a NOR2, the AOI21 and an inverter of cluster ``w0``. ``make trial-signoff`` runs it on the routed database and signs it off against the patched copy (``equiv``, ``rtl``) and against the routed database (``frozen`` with ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``ports``, ``outline`` and ``clock_tree`` kept), with the routing, antenna, electrical, structure, placement, macro and grid checks.

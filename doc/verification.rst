@@ -53,7 +53,7 @@ Port rules checked in every run
 Runs
 ----
 
-The runs use little correlation work except ``workload``: frames of two to four lines need 8 to 80 passes a line rather than 128. The time is the wall time of each run on the RTL, Verilator 5.046, one thread, on a shared machine, from ``signoff run --only lock,design,bench,coverage,mutants`` at four jobs on this release's RTL and bench.
+The runs use little correlation work except ``workload``: frames of two to four lines need 8 to 80 passes a line rather than 128. The time is the wall time of each run on the RTL, Verilator 5.046, one thread, on a shared machine, from ``signoff run --only lock,design,bench,coverage,mutants`` at four jobs on the RTL and bench of commit 2af8aa3, in a working build folder.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +344,7 @@ The model tests (``tests/test_detector_mask.py`` and the cases in ``tests/cases/
 Coverage and mutants
 --------------------
 
-Sign-off's coverage and mutant checks run the twelve runs on the RTL. The figures below are from ``signoff run --only lock,design,bench,coverage,mutants`` on this release's RTL and bench, with the default draw and with the second draw (``--seed 2``).
+Sign-off's coverage and mutant checks run the twelve runs on the RTL. The figures below are from ``signoff run --only lock,design,bench,coverage,mutants`` on the RTL and bench of commit 2af8aa3, with the default draw and with the second draw (``--seed 2``), in a working build folder. The release run route-22 gave the default draw's figures again in its sign-off of both grades.
 
 .. list-table::
    :header-rows: 1

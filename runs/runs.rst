@@ -229,3 +229,21 @@ Runs
      - not run (incremental)
      - 0 (sign-off deck), 0 router violations
      - 679,549
+   * - route-21
+     - e55f0a0 (reference without the pool), 8d2bedb (trial layouts), working build folder
+     - release 2.0 trials: the new RTL without and with the spare pool from synthesis to GDS, own checks, sign-off of ``rics_133`` and of the trial metal-only change; the grid check found the spares' supply pins unconnected, fixed and rebuilt
+     - +0.261 at 7.5 ns (+1.069 at 8.333 ns); +0.206 without the pool
+     - 0
+     - +0.062 (func and shift, fast)
+     - 0 (global route, 18.69%)
+     - 0 router violations
+     - 687,171 (677,428 without the spares)
+   * - route-22
+     - 2af8aa3, fresh clone, release 2.0
+     - ``make signoff`` from an empty build folder: every own check of both grades, ``rics`` and ``rics_133`` SIGNOFF PASS, the trial metal-only change's sign-off passed (93 min)
+     - +0.261 at 7.5 ns (+1.069 at 8.333 ns)
+     - 0
+     - +0.062 (func and shift, fast)
+     - 0 (global route, 18.69%)
+     - 0 (sign-off deck), 0 router violations
+     - 687,171 (677,428 without the spares)
