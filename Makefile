@@ -175,10 +175,11 @@ freeze-pins:
 	git show $(PIN_RELEASE):doc/pins.rst | tclsh flow/freeze_pins.tcl > flow/pins.tcl.new
 	mv flow/pins.tcl.new flow/pins.tcl
 
-# the whole sign-off: the release layout with its own checks and views, then the sign-off run of each grade and
-# the trial metal-only change on the release database side by side, each in its own folder; each grade records its
-# own rows in runs/signoff.csv, and the time of each part goes to build/signoff/times.txt
+# the whole sign-off: the release 2.0 layout, then its own checks and views beside ECO 2 on its final database (the
+# base-layer digest first), then the sign-off run of each grade of both databases side by side, each in its own
+# folder; each run records its own rows in runs/signoff.csv, and the time of each part goes to build/signoff/times.txt
 SIGNOFF_JOBS ?= 4
+SIGNOFF_NAMES := $(GRADES) rics_eco2 rics_133_eco2
 # the command runs even when an own check failed, and make then fails after it
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff:
@@ -189,24 +190,31 @@ signoff:
 	part() { echo "$$1: $$(( ($$(date +%s) - $$2 + 30) / 60 )) min" >> $$times; }; \
 	start=$$(date +%s); \
 	$(MAKE) all-flow || status=1; \
-	part "flow from synthesis to GDS" $$start; \
+	part "release 2.0 flow from synthesis to GDS" $$start; \
 	start=$$(date +%s); \
-	$(MAKE) -k checks views picture || status=1; \
-	$(MAKE) -k check-views pin-order || status=1; \
-	part "own checks and views" $$start; \
+	( release=$$(date +%s); \
+	  result=0; \
+	  $(MAKE) -k checks views picture > build/signoff/release_checks.log 2>&1 || result=1; \
+	  $(MAKE) -k check-views pin-order >> build/signoff/release_checks.log 2>&1 || result=1; \
+	  part "release 2.0 own checks and views" $$release; \
+	  exit $$result ) & checks=$$!; \
+	eco=$$(date +%s); \
+	$(MAKE) FLOW_STAGES=no eco2-all > build/signoff/eco2.log 2>&1 || status=1; \
+	part "ECO 2 digest, edits, timing, GDS, own checks and views" $$eco; \
+	wait $$checks || status=1; \
+	tail -n 20 build/signoff/release_checks.log build/signoff/eco2.log; \
+	part "own checks and views of both databases, side by side" $$start; \
 	start=$$(date +%s); \
 	pids=""; \
-	for name in $(GRADES); do \
+	for name in $(SIGNOFF_NAMES); do \
 	  signoff run signoff/$$name.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/$$name $(SIGNOFF_FLAGS) \
 	    > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
 	  sleep 60; \
 	done; \
-	$(MAKE) trial-signoff > build/signoff/trial.log 2>&1 & pids="$$pids $$!"; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	part "sign-off of both grades and the trial metal-only change, side by side" $$start; \
-	for name in $(GRADES); do tail -n 3 build/signoff/$$name.log; done; \
-	tail -n 5 build/signoff/trial.log; \
-	case "$(SIGNOFF_FLAGS)" in *--record*) for name in $(GRADES); do \
+	part "sign-off of both grades of both databases, side by side" $$start; \
+	for name in $(SIGNOFF_NAMES); do tail -n 3 build/signoff/$$name.log; done; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) for name in $(SIGNOFF_NAMES); do \
 	  grep -q "^$$name,period_ns," runs/signoff.csv || { echo "runs/signoff.csv has no rows of $$name"; status=1; }; \
 	done;; esac; \
 	cat $$times; \
@@ -266,6 +274,7 @@ picture: $(FLOW)/final.odb
 	SPARE_PLAN=$(FLOW)/reports/2_floorplan_spares.txt $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-spares.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 	SPARE_PLAN=$(FLOW)/reports/2_floorplan_spares.txt PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 
-# the mask bench outside sign-off, and the trial metal-only change on the routed database
+# the mask bench outside sign-off, the trial metal-only change of release 2.0, and ECO 2
 include tests/mask_bench.mk
 include tests/trial_eco.mk
+include eco/eco2/eco2.mk

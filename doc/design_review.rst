@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, a review of the 133 MHz speed grade added SG1 to SG4, a review of ECO 1 (the detector mask of release 1.3) added E1 to E5, and a review of release 2.0 (ECO 1 in the RTL, and spare cells) added S1 to S5. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
+The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, a review of the 133 MHz speed grade added SG1 to SG4, a review of ECO 1 (the detector mask of release 1.3) added E1 to E5, a review of release 2.0 (ECO 1 in the RTL, and spare cells) added S1 to S5, and a review of ECO 2 (the photon counter under the detector mask, metal-only, release 2.1) added R1 to R4. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,23 @@ The plan was reviewed against the statement of work before any design work. Each
      - minor
      - The clusters stand on every row that can hold standard cells: two staggered rows in the channel and a line along each of the four free ends. The floorplan stage stops when any row point is more than 250 um from a cluster.
      - floorplan check (every standard cell within 250 um of a cluster, and the west-end capacity, on the placed and on the final database)
+   * - R1
+     - No database or GDS is committed, so ECO 2 starts from a rebuild of release 2.0. A new tool version or thread count moves a binner cell by one site, the edit list still applies, the frozen check compares the rebuild with the rebuild plus the ECO, the GDS comparison lists only metal and via layers, and metal masks are ordered for wafers whose base layers differ.
+     - serious
+     - A digest of release 2.0's base layers (every cell's name, master, place and orientation, and each GDS layer below Metal1) with the tool versions and thread count is committed from route-22's database and GDS. The ECO stage runs ``make eco2-digest`` first and stops unless the rebuilt release gives the same digest.
+     - ``make eco2-digest`` in the ECO stage of ``make signoff``, ``make eco2-digest-fault`` (a binner flip-flop moved by one site stops it)
+   * - R2
+     - The worst ``clk_core`` paths at 7.5 ns end in the west-end registers, where ECO 2's new nets run. A new wire on the next track, or a neighbour detoured by the router, costs tens of picoseconds, and the plan budgeted only the new ``clk_tdc`` and ``pclk`` paths, so ``rics_133_eco2`` could fail while ``rics_eco2`` passes.
+     - medium
+     - Only the edited nets are routed, with every other wire kept and the clock trunk held. After routing the whole block is timed at both grades, in both modes and at both corners, every other net whose wires changed is listed, and the GDS is written only when every slack holds.
+     - ``make eco2-timing`` (the GDS depends on it), ``make eco2-timing-fault``, ``metal_eco_rerouted.txt``, sign-off timing of ``rics_eco2`` and ``rics_133_eco2``
+   * - R3
+     - Under release 2.0 a program that changes the mask while ``RUN`` is 1 has one exact ``PHOTONS`` figure. Under ECO 2 the figure depends on the photon at which the mask lands, so no single replacement figure passes on both the RTL and the netlist.
+     - minor
+     - The patch turns that exact figure into the bound that the new function allows, and the ECO's test list names each changed check.
+     - verification plan (ECO 2), bench and gate-level runs of ``rics_eco2`` and ``rics_133_eco2``
+   * - R4
+     - "With the mask at 0 the block behaves as release 2.0" is false, since ``INFO[7:4]`` reads 2, so a check of the whole ``INFO`` word outside the named expectations fails on the copy, and the sentence gives software a false rule.
+     - minor
+     - The interface states the exception for ``INFO[7:4]``, and the patch changes every check that reads ``INFO``.
+     - interface (Registers, Release 2.1), verification plan (ECO 2)

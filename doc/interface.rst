@@ -119,7 +119,7 @@ One record is accepted per ``clk_tdc`` cycle at most. While ``ph_valid`` is high
 
 The binner keeps a running pixel: a photon count and two filtered sums, A and B. A photon adds 1 to the count, and the weights ``wa`` and ``wb`` of its table entry {detector, bin} to A and B. The running count is 21 bits wide and the sums are signed 32 bits wide, so a pixel holds at most 1,048,576 (2\ :sup:`20`) photons without loss. A photon that arrives when the count is already 2\ :sup:`20` is not added, and sets the sticky status bit ``PHOTON_OVERFLOW``.
 
-``DETECTOR_MASK`` keeps the photons of one or both detectors out of the pixel. A photon whose detector bit selects a masked detector is accepted as usual and counted in ``PHOTONS``, but adds nothing to the running pixel. It changes neither the count nor A and B, and it never sets ``PHOTON_OVERFLOW``, even when the count is at 2\ :sup:`20`. Markers and ``PIXELS`` are not affected, so with both detectors masked every pixel closes with count 0 and A = B = 0. The mask is judged when the photon is accepted.
+``DETECTOR_MASK`` keeps the photons of one or both detectors out of the pixel. A photon whose detector bit selects a masked detector is accepted as usual and counted in ``PHOTONS`` (not in release 2.1), but adds nothing to the running pixel. It changes neither the count nor A and B, and it never sets ``PHOTON_OVERFLOW``, even when the count is at 2\ :sup:`20`. Markers and ``PIXELS`` are not affected, so with both detectors masked every pixel closes with count 0 and A = B = 0. The mask is judged when the photon is accepted.
 
 A pixel marker closes the running pixel. The pixel's count is the running count saturated to 255, and its A and B are the running sums saturated to the range -2048 to 2047. The result does not depend on the order of the photons. The running pixel then starts again from zero.
 
@@ -220,12 +220,12 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
      - ``INFO``
      - r
      - local
-     - [3:0] ``LANES``, [7:4] ``REVISION`` (reads 1)
+     - [3:0] ``LANES``, [7:4] ``REVISION`` (reads 1; 2 in release 2.1)
    * - 0x010
      - ``PHOTONS``
      - r
      - tdc
-     - records of kind photon accepted while running, including those dropped at the count limit and those of a masked detector, 32-bit wrapping count
+     - records of kind photon accepted while running, including those dropped at the count limit and those of a masked detector, 32-bit wrapping count (release 2.1: without those of a masked detector)
    * - 0x014
      - ``PIXELS``
      - r
@@ -254,7 +254,22 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
 
 Counters are reset by the reset of their own domain.
 
-**Release 1.2 software.** Bits 3:2 of ``CONTROL`` and bits 7:4 of ``INFO`` were reserved in release 1.2. Software written for release 1.2 sees no change as long as it writes bits 3:2 of ``CONTROL`` as 0. ``REVISION`` reads 0 in release 1.2, and 1 in releases 1.3 and 2.0, which have the same function.
+**Release 1.2 software.** Bits 3:2 of ``CONTROL`` and bits 7:4 of ``INFO`` were reserved in release 1.2. Software written for release 1.2 sees no change as long as it writes bits 3:2 of ``CONTROL`` as 0. ``REVISION`` reads 0 in release 1.2, 1 in releases 1.3 and 2.0, which have the same function, and 2 in release 2.1.
+
+**Release 2.1.** Release 2.1 changes ``PHOTONS`` and ``REVISION`` and nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - register
+     - release 2.1
+   * - ``PHOTONS``
+     - records of kind photon accepted while ``RUN`` is 1 in ``clk_tdc`` whose detector is not masked, including those dropped at the count limit, 32-bit wrapping count. A photon is counted exactly when the binner takes it into the running pixel or drops it at the count limit, since both follow the same applied mask in the same cycle. With both detectors masked ``PHOTONS`` stays unchanged
+   * - ``INFO[7:4]``
+     - ``REVISION`` reads 2
+
+A change of ``DETECTOR_MASK`` while ``RUN`` is 1 therefore reaches ``PHOTONS`` and the pixel in progress at the same photon, and the outcome given under Ordering rules holds for ``PHOTONS`` as for the pixel's count. With ``DETECTOR_MASK`` at 0 release 2.1 behaves as release 2.0 except for ``INFO[7:4]``, which reads 2 in place of 1. Software that must work with both releases reads ``REVISION`` to know whether ``PHOTONS`` includes the photons of a masked detector.
 
 **Live status bits.** ``TDC_RESET`` and ``CORE_RESET`` show the other domains' resets as seen in ``pclk`` through synchronizers. ``TDC_BLOCKED`` and ``CORE_BLOCKED`` show a handshake held by an access that timed out. ``CONFIG_BUSY`` is set while a configuration transfer to either domain is in progress.
 

@@ -468,3 +468,20 @@ A functional change after release 2.0 is made in the metal and via layers alone:
 An edit connects one pin of a spare cell, or of a released cell, to a net. The net is named by what survives a rebuild of the layout: a port, a pin of a named register or spare cell, a net that synthesis names from the RTL, or a logic function of ports and register outputs, which the script finds among the layout's nets by random simulation. The script takes the spare cells and nets that it rewires off ``dont_touch``, refuses any edit that would add, remove, move or resize a cell, and compares the edited netlist with the patched netlist by random simulation before it routes. Only the touched nets are routed again, incrementally, with the clock trunk's non-default-rule wires held as special wiring. No antenna repair runs, since it adds diodes: a violation on a new net is fixed by a layer change or by wiring a spare diode of the cluster, and the script fails on any that is left. Slew, capacitance, fanout and slack are checked on every touched net.
 
 A used spare flip-flop keeps its ``spare_`` name and its ungated clock. Where it stands for an RTL register below a clock gate, a spare multiplexer gives it the enable, and sign-off's equivalence check proves the two equal (S3). The trial change that proves the pool before the release is a test input (``tests/cases/trial_eco/``): it adds ``CONTROL[4]`` as a read-write bit below the held-data clock gate of the register file, with its read-back, from the ``pclk`` flip-flop, both multiplexers, a NOR2, the AOI21 and an inverter of cluster ``w0``. ``make trial-signoff`` runs it on the routed database and signs it off against the patched copy (``equiv``, ``rtl``) and against the routed database (``frozen`` with ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``ports``, ``outline`` and ``clock_tree`` kept), with the routing, antenna, electrical, structure, placement, macro and grid checks.
+
+Release 2.1 and ECO 2
+---------------------
+
+Release 2.1 is release 2.0 with one functional change, made in the metal and via layers alone, so that wafers already processed through the base layers of release 2.0 can be finished as release 2.1. The change is the chip team's request. With one detector masked, ``PHOTONS`` of release 2.0 still counts the dark counts and afterpulses that the mask keeps out of the pixels, so software cannot compare the photon rate with the pixel counts. In release 2.1 ``PHOTONS`` counts only the photons that the binner takes into the running pixel or drops at the count limit, and ``INFO[7:4]`` (``REVISION``) reads 2, so software can tell the two meanings apart (interface chapter, Release 2.1).
+
+In the RTL the counter's enable becomes the binner's take signal for the pixel (``photon_accepted = take_bin``), and the revision constant becomes 2. Nothing else changes. The RTL, model, testbench and flow of release 2.0 stay as released, and ``make`` still builds and signs off release 2.0 (``rics``, ``rics_133``). ECO 2 lives in ``eco/eco2/``: a patch to the RTL, the model and the tests, which make applies to a copy in ``build/eco2``, and an edit list for ``eco/metal_eco.tcl`` on the release 2.0 final database. The copy's RTL is synthesized by the release's script, and that netlist is the ECO's reference for the netlist comparison and for sign-off's equivalence check.
+
+**Base layers.** No database or GDS is committed, so ECO 2 always starts from a rebuild of release 2.0, and a rebuild that moved one cell would take the edits, the frozen comparison and the GDS comparison with it unnoticed (R1). ``eco/eco2/release_2.0.digest`` holds a digest of the base layers of release 2.0 from the database and GDS of its release run route-22: every cell's name, master, place and orientation (150,938 cells, fillers and spares included), and the shapes of every GDS layer below Metal1, hashed cell by cell through the hierarchy, with the versions of the tools that built it and the flow's thread count. ``make eco2-digest`` computes the same digest of the rebuilt release, and the ECO stops unless it is equal. Tool versions that differ are printed but do not decide. ``make eco2-digest-fault`` shows the stop on a copy with one binner flip-flop moved by one site in both the database and the GDS.
+
+**Edits.** The counter's 32 multiplexers hang on ``photon_accepted``, which an inverter drives from the inverted accepted photon. The netlist holds the take signal only inside the binner's own gate, which reads ``photon_accepted``, so moving the counter to it would close a loop. Cluster ``w3`` therefore builds the take signal anew: ``mux0`` selects the applied mask bit of the photon's detector with ``ph_data[8]``, ``nor0`` clears the accepted photon under it, and ``inv0`` inverts it for the inverter that drives ``photon_accepted``. The binner's gate then reads the take signal in place of the accepted photon, which leaves its output unchanged, because the take signal already holds both mask terms. ``REVISION`` is in the read data of an INFO read. Cluster ``w1`` builds the INFO read select (a local read from the idle state at word index 2) from the transfer start, the address bits and the access-state terms with two NOR2 and two NAND2, and cluster ``w0`` sets read data bit 5 and clears bit 4 under it with its two multiplexers, ahead of the read register's data pins. Ten spare gates are used, no spare flip-flop, and the spare ledger lists them with the pool left in each cluster.
+
+Every edit names its net by what survives a rebuild: ports, register and spare pins, the RTL-named nets ``photon_accepted`` and ``detector_mask``, and logic functions found by random simulation. The inverter that drives ``photon_accepted`` is named as that net's driver. The script refuses a net over the fanout limit: an earlier edit list took the inverted access-state term from a net that already drove 8 inputs, and its electrical check failed, so the list takes the true term and builds the select with a NAND2 instead.
+
+**Routing and timing.** Only the edited nets are routed, incrementally, with every other wire kept and the clock trunk held as special wiring. The new wires stay on Metal1 to Metal4 (``ECO_TOP_LAYER``), so the Metal5 mask need not change. After routing, ``make eco2-timing`` times the whole block at both grades, in both modes and at both corners on parasitics extracted from the ECO's routing, and the GDS is written only when every slack and every slew, capacitance and fanout check holds (R2). Nets other than the edited ones whose wires changed are listed in ``metal_eco_rerouted.txt``. A hold violation on a new net would be fixed by routing it through a spare buffer or inverter pair, and an antenna by a layer change or a spare diode, in the edit list, since neither repair may add a cell. The script fails on any that is left.
+
+**Hand-off.** The GDS of release 2.1 is compared with that of release 2.0 layer by layer (``make eco2-gds-compare``). The layers that differ are the masks to order, and the comparison fails if a layer below Metal1 differs or if an instance of a cell with base layers is added, removed or moved. ``make eco2-gds-compare-fault`` shows it passing on one Metal2 wire added and failing on one Activ box added and on one cell moved.

@@ -452,3 +452,141 @@ Not covered
 * ``PHOTONS`` bits 25 to 31 are not reached in sign-off's runs. Bit 25 is checked only by ``make photon-counter`` (2\ :sup:`25` + 3 photons, 54 s), and bits 26 to 31 by no run: bit 26 needs 2\ :sup:`26` photons, about two minutes of simulation, and bit 31 needs 2\ :sup:`31`, about an hour.
 * A lost reset of the mask applied in ``clk_tdc`` is not visible at the ports, since the mask is loaded with ``RUN`` in every transfer and ``RUN`` resets to 0 with it.
 * The applied mask acts one ``clk_tdc`` cycle before the binner's registered copy of ``RUN``. When ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask, read from the table and added to a pixel that the stop then discards. Nothing changes at the ports, and the bench allows that one read.
+
+ECO 2
+-----
+
+ECO 2 (release 2.1) counts in ``PHOTONS`` only the photons whose detector is not masked, and ``INFO`` reads ``REVISION`` 2. The release 2.0 bench, model and tests stay in ``tb/``, ``model/`` and ``tests/`` as released. ``eco/eco2/eco2.patch`` changes, in the copy that ``make eco2-copy`` builds in ``build/eco2/``, the RTL and the model, and in the bench and tests only the expectations that the new function changes. Every other check runs unchanged on the copy. The copy's bench reads its mask programs from ``build/eco2/tb/mask_vectors/``, which the patched generator wrote.
+
+Changed checks
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - file
+     - check
+     - change
+   * - ``tb/rics_tb.sv``
+     - ``INFO`` after every power-on (every run, and before each mask program)
+     - ``REVISION`` 2 instead of 1
+   * - ``tb/mask_vectors/``
+     - ``PHOTONS`` rises of ``detector0``, ``detector1``, ``both``, ``table_enable``, ``stopped``, ``registers``, ``reset_tdc``, ``reset_core``, ``reset_apb`` and ``count_limit``
+     - 40 figures written again by the patched generator, without the photons of masked detectors
+   * - ``tb/mask_vectors/``, ``tb/rics_tb.sv``, ``model/make_mask_vectors.py``
+     - ``PHOTONS`` rise of each of the eight mask changes of ``running``
+     - the exact figure becomes a lowest and a highest figure, the counts with the new mask taking over before the pixel's first photon and after its last (two new program operations)
+   * - ``tb/rics_tb.sv``
+     - ``PHOTONS`` around ``presetn`` in ``reset_apb``
+     - the lower bound counts only the photons accepted before the release whose detector the program's mask leaves open
+   * - ``tests/cases/detector_mask/``
+     - ``PHOTONS`` of the five mask cases
+     - 768 to 0, 2,097,158 to 1,048,578, 12 to 5, 12 to 7, 6 to 4
+   * - ``tests/test_detector_mask.py``
+     - the bad model that ``mask_both_detectors`` must catch
+     - one that counts masked photons, since not counting them is now right
+   * - ``tests/test_detector_mask.py``
+     - counters with a mask against the model on filtered traffic, and ``PHOTONS`` with both detectors masked
+     - all counters equal, and ``PHOTONS`` 0
+
+The mask programs' other checks (every result word, the open pixels' splits, ``PIXELS``, the table reads, ``STATUS`` and ``CONTROL``) are unchanged. The bound on ``PHOTONS`` around ``presetn`` now checks little, since the programs' photons at ``presetn`` are all of masked detectors.
+
+New tests
+~~~~~~~~~
+
+``eco/eco2/tb/rics_photons_tb.sv`` is a bench of its own for ``rics``, written from the interface and the ECO 2 function. It drives the ports alone and needs no vectors or table contents, since it judges only pixel counts and counters. Every pixel holds fewer than 255 photons, apart from the count-limit pixel, and every photon is followed by a pixel marker, so the sum of the counts of the pixel words is the number of photons taken into pixels. ``PHOTONS`` must have risen by exactly that sum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it checks
+   * - ``mask_none``
+     - ``INFO`` (``REVISION`` 2), then two windows of 120 pixels with mask 0: each pixel's count, ``PHOTONS`` equal to the photons in pixels and to every photon sent, ``PIXELS``
+   * - ``mask_detector0``, ``mask_detector1``
+     - the same with detector 0 or detector 1 masked: ``PHOTONS`` equal to the photons in pixels and to the photons of the open detector accepted at the port
+   * - ``mask_both``
+     - both detectors masked: every pixel count 0, ``PHOTONS`` unchanged, ``PIXELS`` counts every pixel
+   * - ``mask_change``
+     - eight mask changes while ``RUN`` is 1 (0 to 1, 1 to 3, 3 to 2, 2 to 0, 0 to 3, 3 to 0, 1 to 2, 2 to 1), each written while the 180 photons of one pixel arrive: the six pixels before it follow the old mask, the six after ``CONFIG_BUSY`` falls the new one, the open pixel's count is one that some switching photon gives, and ``PHOTONS`` equals the sum of all thirteen counts, so it switched at the same photon
+   * - ``reset_tdc``
+     - four times: a checked window with a mask set (1, 2, 3, 1), then ``rst_tdc_n`` alone for 100 ns in a burst of 230 photons, with an APB access in the first ``pclk`` cycle after the release (``PHOTONS`` read: ``apb_pslverr``, or at most the photons of open detectors accepted since the release; ``CONTROL`` read: the written value with no wait state; ``CONTROL`` write with no wait state; ``STATUS`` read with no wait state). The photons binned after ``RUN`` returns close in one pixel, whose count must equal ``PHOTONS`` and ``PIXELS`` must read 1
+   * - ``reset_apb``
+     - three times: a checked window with a mask set (1, 2, 1), then ``presetn`` alone for 100 ns in a burst of 300 photons. ``CONTROL`` reads 0 in the first ``pclk`` cycle after the release. ``clk_tdc`` keeps ``RUN`` and the mask until ``CONTROL`` = 0 reaches it, so ``PHOTONS`` must have risen at least by the photons of the open detector accepted before the release, and at most by those accepted before ``CONFIG_BUSY`` falls, plus one (the photon of the cycle in which the cleared mask arrives one edge before the binner's copy of ``RUN`` falls)
+   * - ``count_limit``
+     - detector 1 masked: 2\ :sup:`20` photons of detector 0 in one pixel among 400 of detector 1, ``PHOTONS`` risen by 2\ :sup:`20` and no ``PHOTON_OVERFLOW``; five more of detector 0 among 200 of detector 1 are dropped, counted and set ``PHOTON_OVERFLOW``; the pixel closes at 255 and the next one counts again
+
+The copy also holds a new model test file, ``tests/test_masked_photons.py``: ``INFO`` with ``REVISION`` 2, ``PHOTONS`` equal to the photons in pixels for each of the four masks, ``PHOTONS`` and the open pixel switching at the same photon for every photon of a mask change, and the count limit with detector 1 masked. On release 2.0's model six of its seven tests fail. The one with no detector masked passes there, as it must.
+
+Targets
+~~~~~~~
+
+``eco/eco2/bench.mk`` builds the new bench with Verilator and the cell and macro models of ``tests/mask_bench.mk``, and judges each run as sign-off judges a bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - target
+     - what it runs
+   * - ``make eco2-copy``
+     - the patched copy in ``build/eco2/``, with its ``design.json`` naming the copy's RTL, bench, vectors and model
+   * - ``make eco2-test-model``
+     - ``python3 -m pytest -q tests`` in the copy
+   * - ``make eco2-new-tests``
+     - the eight new runs on the copy's RTL
+   * - ``make eco2-new-tests-netlist``
+     - the eight new runs on the netlist ``ECO2_NETLIST``, by default ``build/eco2/flow/final.v``
+   * - ``make eco2-new-tests-release``
+     - the eight new runs on release 2.0's RTL. It passes only when every run fails, and prints the first messages of each
+
+Results
+~~~~~~~
+
+The copy's model tests passed (116 tests, 16.5 s). The new runs passed on the copy's RTL (``count_limit`` 1.4 to 2.9 s, each other run under 0.2 s, after a build of about 20 s) and on the netlist that the release's synthesis script gave for the copy's RTL (``count_limit`` 4.4 s, each other run under 0.4 s, after a build of about 110 s). They have not yet run on the ECO's final netlist. ``signoff run --only lock,design,bench,coverage,mutants`` on the copy, with the new bench as an extra bench, passed the copy's twelve bench runs in 29.0 s (``rtl_simulation_s``) and gave the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - copy with the new bench
+   * - lines covered
+     - 99.57%
+   * - branches covered
+     - 98.25%
+   * - mutants caught, all modules
+     - 30 of 30 (29 by the copy's bench alone)
+   * - mutants caught, control logic
+     - 19 of 20, the survivor being that of release 2.0 in ``binner.sv:166``
+
+The mutant that the copy's bench alone misses is ``config_start`` stuck at 1 in ``tdc_port.sv:53``, which makes ``clk_tdc`` drop ``RUN`` as soon as ``presetn`` falls. Release 2.0's bench caught it through ``PHOTONS`` around ``presetn`` in ``reset_apb``, whose photons are now all of masked detectors. The new run ``reset_apb`` catches it: planted in a scratch copy of the copy's RTL, it failed with ``PHOTONS rose by 27, but 29 photons of unmasked detectors were accepted before the release``.
+
+On release 2.0's RTL every new run fails (``make eco2-new-tests-release``), with these first messages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - first message on release 2.0's RTL
+   * - ``mask_none``
+     - ``INFO 00000014: REVISION not 2``, its only failure, since with no detector masked ``PHOTONS`` is unchanged
+   * - ``mask_detector0``
+     - ``mask 1, window 0: PHOTONS rose by 3601, but the pixels took 1809 photons``
+   * - ``mask_detector1``
+     - ``mask 2, window 0: PHOTONS rose by 3708, but the pixels took 1887 photons``
+   * - ``mask_both``
+     - ``mask 3, window 0: PHOTONS rose by 3122, but the pixels took 0 photons``
+   * - ``mask_change``
+     - ``mask 0 to 1 while running: PHOTONS rose by 1165, but the pixels took 999 photons``, and likewise at all eight changes
+   * - ``reset_tdc``
+     - ``mask 1 before rst_tdc_n 0: PHOTONS rose by 291, but the pixels took 146 photons``, and after each reset, for example ``PHOTONS 210 after the reset, but the pixel took 99 photons``
+   * - ``reset_apb``
+     - ``mask 1 before presetn 0: PHOTONS rose by 42, but the pixels took 26 photons``, and after each ``presetn``, for example ``PHOTONS rose by 79, but only 47 photons of unmasked detectors were accepted before CONTROL = 0 arrived``
+   * - ``count_limit``
+     - ``mask 2 before the count limit: PHOTONS rose by 19, but the pixels took 14 photons``, then ``PHOTONS rose by 1048976 at the count limit, expected 1048576``
+
+The same target fails when it is given the copy's RTL in place of the release's: every run passes there and is reported as not testing ECO 2. The first seven runs (all but ``reset_apb``, which came later) also failed on the routed netlist of release 2.0 in the build folder (``build/flow/final.v``), with the same first messages.

@@ -87,6 +87,7 @@ proc driver_place {net} {
 }
 
 proc distance {a b} {
+  if {$a eq "" || $b eq ""} { return 0 }
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
@@ -190,12 +191,28 @@ proc resolve {query place} {
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$signal_layer_max
 foreach {layer adjustment} $route_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+
+# ECO_KEEP_LAYERS: layers whose masks the change must keep; the global router gets no capacity on them, so the
+# new nets' guides avoid them (a lower top layer would stop the detailed router at the old nets' guides)
+set keep_layers [expr {[info exists ::env(ECO_KEEP_LAYERS)] ? $::env(ECO_KEEP_LAYERS) : ""}]
+foreach layer $keep_layers { set_global_routing_layer_adjustment $layer 1.0 }
 if {$route} { global_route -start_incremental }
+
+# an edited cell is named as it stands, or as {driver QUERY}: the cell that drives the net that QUERY finds
+proc edited_inst {name} {
+  if {[llength $name] == 2 && [lindex $name 0] eq "driver"} {
+    set net [resolve [lindex $name 1] ""]
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] } }
+    error "net [$net getName] has no driving cell"
+  }
+  return $name
+}
 
 # edits checked and their nets found before anything changes
 set resolved {}
 foreach entry $entries {
   lassign $entry inst_name pin query
+  set inst_name [edited_inst $inst_name]
   set iterm [find_iterm $inst_name $pin]
   if {![$iterm isInputSignal] || [$iterm getSigType] in {POWER GROUND}} { error "$inst_name/$pin is not a signal input" }
   set net [resolve $query [center [$iterm getInst]]]
@@ -211,7 +228,7 @@ foreach item $resolved {
   if {$old ne "NULL"} { dict set touched [$old getName] $old }
   connect_pin $iterm $net
   dict set touched [$net getName] $net
-  puts $log [format "edit %s/%s: %s -> %s (%s)" {*}[lrange $entry 0 1] [expr {$old eq "NULL" ? "open" : [$old getName]}] [$net getName] [lindex $entry 2]]
+  puts $log [format "edit %s/%s: %s -> %s (%s)" [[$iterm getInst] getName] [lindex $entry 1] [expr {$old eq "NULL" ? "open" : [$old getName]}] [$net getName] [lindex $entry 2]]
 }
 
 # each touched net has exactly one driver once it has loads
@@ -342,6 +359,55 @@ foreach net [$block getNets] {
   if {![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net]} { lappend rerouted $name }
 }
 set untouched [lmap name $rerouted { expr {[dict exists $touched $name] ? [continue] : $name} }]
+# the edited nets' wires and the cells whose pins moved, in microns, for the picture of the change
+set file [open $build/reports/metal_eco_wires.txt w]
+dict for {name net} $touched {
+  if {[$net getWire] eq "NULL"} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} continue
+      puts $file [format "wire %s %.3f %.3f %.3f %.3f" $name {*}[lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] { microns $value }]]
+    }
+  }
+}
+foreach item $resolved {
+  set inst [[lindex $item 0] getInst]
+  set box [$inst getBBox]
+  puts $file [format "cell %s %.3f %.3f %.3f %.3f" [$inst getName] {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $value }]]
+}
+close $file
+
+# wires of the rerouted nets on a layer whose mask is kept, or on a via that reaches it
+set kept_shapes 0
+foreach name $rerouted {
+  set net [$block findNet $name]
+  if {[$net getWire] eq "NULL" || ![llength $keep_layers]} continue
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers { if {$layer in $keep_layers} { incr kept_shapes; puts $log "kept layer $layer used by $name" } }
+    }
+  }
+}
+
+set file [open $build/reports/metal_eco_rerouted.txt w]
+foreach name $rerouted { puts $file "[expr {[dict exists $touched $name] ? {edited   } : {neighbour}}] $name" }
+close $file
 puts $log "cells added, removed, moved or resized: [llength $changes]"
 puts $log "nets routed again: [llength $rerouted] ([dict size $touched] touched, [llength $untouched] neighbours: [lrange $untouched 0 19])"
 puts $log "router violations: $violations"
@@ -418,10 +484,11 @@ puts $file "nets_rerouted [llength $rerouted]"
 puts $file "router_violations $violations"
 puts $file "antenna_violations $antennas"
 puts $file "electrical_and_timing_failures $failures"
+puts $file "shapes_on_kept_layers $kept_shapes"
 close $file
 
 # a failed ECO keeps its reports and leaves no final database
-if {[llength $changes] || $violations || $antennas || $failures} {
+if {[llength $changes] || $violations || $antennas || $failures || $kept_shapes} {
   file delete $build/final.odb $build/final.def $build/final.v
-  error "metal-only ECO failed: [llength $changes] cell changes, $violations router and $antennas antenna violations, $failures electrical or timing failures on touched nets"
+  error "metal-only ECO failed: [llength $changes] cell changes, $violations router and $antennas antenna violations, $failures electrical or timing failures on touched nets, $kept_shapes shapes on kept layers"
 }

@@ -307,6 +307,17 @@ check [expr {[llength $moved] == 0}] "every spare cell at its planned place ([ll
 check [expr {[llength $loose] == 0}] "every spare cell fixed ([llength $loose] not[expr {[llength $loose] ? ", first [lindex $loose 0]" : ""}])"
 check [expr {[llength $touchable] == 0}] "every spare cell but the flip-flops dont_touch ([llength $touchable] not[expr {[llength $touchable] ? ", first [lindex $touchable 0]" : ""}])"
 
+# a metal-only ECO's database: the inputs that its edit report names are rewired by design
+set rewired {}
+if {[info exists ::env(ECO_EDIT_REPORT)]} {
+  set file [open $::env(ECO_EDIT_REPORT)]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^edit (spare_\S+): } $line -> pin]} { dict set rewired [string map {\\ ""} $pin] 1 }
+  }
+  close $file
+  check [expr {[dict size $rewired] > 0}] "spare inputs rewired by the ECO in $::env(ECO_EDIT_REPORT): [dict size $rewired]"
+}
+
 # tie nets: at most spare_tie_loads inputs each, and every data input of a cluster on one of its tie nets
 set heavy {}
 set untied {}
@@ -324,6 +335,7 @@ dict for {name entry} $spares {
     default {
       foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal] || ($kind eq "flop" && [[$iterm getMTerm] getName] ne "D")} continue
+        if {[dict exists $rewired "$name/[[$iterm getMTerm] getName]"]} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || ![string match ${cluster}_low* [$net getName]]} { lappend untied "$name/[[$iterm getMTerm] getName]" }
       }
@@ -331,7 +343,7 @@ dict for {name entry} $spares {
   }
 }
 check [expr {[llength $heavy] == 0}] "every spare tie net dont_touch with at most $spare_tie_loads loads, most $most ([llength $heavy] not[expr {[llength $heavy] ? ", first [lindex $heavy 0]" : ""}])"
-check [expr {[llength $untied] == 0}] "every spare data input tied low in its cluster ([llength $untied] not[expr {[llength $untied] ? ", first [lindex $untied 0]" : ""}])"
+check [expr {[llength $untied] == 0}] "every spare data input[expr {[dict size $rewired] ? " that the ECO keeps" : ""}] tied low in its cluster ([llength $untied] not[expr {[llength $untied] ? ", first [lindex $untied 0]" : ""}])"
 
 # every standard cell within spare_reach of a cluster's centre
 set boxes {}

@@ -34,6 +34,11 @@ step floorplan-targets make check-floorplan
 step early-placed signoff run signoff/rics.toml --early build/flow/4_place.odb --out build/ci/early_place
 step lock-133 signoff run signoff/rics_133.toml --only lock --out build/ci/lock_133
 step early-placed-133 signoff run signoff/rics_133.toml --early build/flow/4_place.odb --out build/ci/early_place_133
+step eco2-copy make eco2-copy
+step eco2-model make eco2-test-model
+step eco2-new-tests make eco2-new-tests eco2-new-tests-release
+step eco2-function signoff run signoff/rics_eco2.toml --only lock,design,bench --out build/ci/eco2_function
+step eco2-lock-133 signoff run signoff/rics_133_eco2.toml --only lock --out build/ci/eco2_lock_133
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
