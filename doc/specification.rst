@@ -480,8 +480,8 @@ In the RTL the counter's enable becomes the binner's take signal for the pixel (
 
 **Edits.** The counter's 32 multiplexers hang on ``photon_accepted``, which an inverter drives from the inverted accepted photon. The netlist holds the take signal only inside the binner's own gate, which reads ``photon_accepted``, so moving the counter to it would close a loop. Cluster ``w3`` therefore builds the take signal anew: ``mux0`` selects the applied mask bit of the photon's detector with ``ph_data[8]``, ``nor0`` clears the accepted photon under it, and ``inv0`` inverts it for the inverter that drives ``photon_accepted``. The binner's gate then reads the take signal in place of the accepted photon, which leaves its output unchanged, because the take signal already holds both mask terms. ``REVISION`` is in the read data of an INFO read. Cluster ``w1`` builds the INFO read select (a local read from the idle state at word index 2) from the transfer start, the address bits and the access-state terms with two NOR2 and two NAND2, and cluster ``w0`` sets read data bit 5 and clears bit 4 under it with its two multiplexers, ahead of the read register's data pins. Ten spare gates are used, no spare flip-flop, and the spare ledger lists them with the pool left in each cluster.
 
-Every edit names its net by what survives a rebuild: ports, register and spare pins, the RTL-named nets ``photon_accepted`` and ``detector_mask``, and logic functions found by random simulation. The inverter that drives ``photon_accepted`` is named as that net's driver. The script refuses a net over the fanout limit: an earlier edit list took the inverted access-state term from a net that already drove 8 inputs, and its electrical check failed, so the list takes the true term and builds the select with a NAND2 instead.
+Every edit names its net by what survives a rebuild: ports, register and spare pins, the RTL-named nets ``photon_accepted`` and ``detector_mask``, and logic functions found by random simulation. The inverter that drives ``photon_accepted`` is named as that net's driver. The function queries were read against the layout before use: the access-state term is carried true by one net of 4 loads and inverted by one of 8, and the edit list takes the true one, since a ninth load breaks the fanout limit.
 
-**Routing and timing.** Only the edited nets are routed, incrementally, with every other wire kept and the clock trunk held as special wiring. The new wires stay on Metal1 to Metal4 (``ECO_TOP_LAYER``), so the Metal5 mask need not change. After routing, ``make eco2-timing`` times the whole block at both grades, in both modes and at both corners on parasitics extracted from the ECO's routing, and the GDS is written only when every slack and every slew, capacitance and fanout check holds (R2). Nets other than the edited ones whose wires changed are listed in ``metal_eco_rerouted.txt``. A hold violation on a new net would be fixed by routing it through a spare buffer or inverter pair, and an antenna by a layer change or a spare diode, in the edit list, since neither repair may add a cell. The script fails on any that is left.
+**Routing and timing.** Only the edited nets are routed, incrementally, with every other wire kept and the clock trunk held as special wiring. The new wires stay on Metal1 to Metal4, so that the Metal5 and Via4 masks need not change: the global router gets no Metal5 capacity for the rerouted nets (``ECO_KEEP_LAYERS``), since a lower top layer stops the detailed router at the old nets' guides, and the script fails if any rerouted net has a wire or via on a kept layer. After routing, ``make eco2-timing`` times the whole block at both grades, in both modes and at both corners on parasitics extracted from the ECO's routing, and the GDS is written only when every slack and every slew, capacitance and fanout check holds (R2). Nets other than the edited ones whose wires changed are listed in ``metal_eco_rerouted.txt``. A hold violation on a new net would be fixed by routing it through a spare buffer or inverter pair, and an antenna by a layer change or a spare diode, in the edit list, since neither repair may add a cell. The script fails on any that is left.
 
 **Hand-off.** The GDS of release 2.1 is compared with that of release 2.0 layer by layer (``make eco2-gds-compare``). The layers that differ are the masks to order, and the comparison fails if a layer below Metal1 differs or if an instance of a cell with base layers is added, removed or moved. ``make eco2-gds-compare-fault`` shows it passing on one Metal2 wire added and failing on one Activ box added and on one cell moved.

@@ -545,7 +545,7 @@ Targets
 Results
 ~~~~~~~
 
-The copy's model tests passed (116 tests, 16.5 s). The new runs passed on the copy's RTL (``count_limit`` 1.4 to 2.9 s, each other run under 0.2 s, after a build of about 20 s) and on the netlist that the release's synthesis script gave for the copy's RTL (``count_limit`` 4.4 s, each other run under 0.4 s, after a build of about 110 s). They have not yet run on the ECO's final netlist. ``signoff run --only lock,design,bench,coverage,mutants`` on the copy, with the new bench as an extra bench, passed the copy's twelve bench runs in 29.0 s (``rtl_simulation_s``) and gave the figures below.
+The copy's model tests passed (116 tests, 16.5 s). The new runs passed on the copy's RTL (``count_limit`` 1.4 to 2.9 s, each other run under 0.2 s, after a build of about 20 s) and on the netlist that the release's synthesis script gave for the copy's RTL (``count_limit`` 4.4 s, each other run under 0.4 s, after a build of about 110 s). In the release run of release 2.1 (route-23) they passed on the ECO's final netlist, as ``make signoff`` runs them (``count_limit`` 41.5 s, each other run under 1.5 s). ``signoff run --only lock,design,bench,coverage,mutants`` on the copy, with the new bench as an extra bench, passed the copy's twelve bench runs in 29.0 s (``rtl_simulation_s``) and gave the figures below.
 
 .. list-table::
    :header-rows: 1

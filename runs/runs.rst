@@ -247,3 +247,21 @@ Runs
      - 0 (global route, 18.69%)
      - 0 (sign-off deck), 0 router violations
      - 687,171 (677,428 without the spares)
+   * - route-23 trials
+     - working build folder, on route-22's database
+     - ECO 2 trials: an edit list that put a ninth load on the inverted access-state net (electrical check failed), Metal4 as the top routing layer (``DRT-0155`` at the old guides), and the list as released with one new wire on Metal5; then no Metal5 capacity for the rerouted nets, 0 wires on Metal5, sign-off ``frozen``, ``equiv`` and ``rtl`` of ``rics_133_eco2`` passed (nets_rerouted 27)
+     - +0.261 at 7.5 ns (+1.069 at 8.333 ns)
+     - 0
+     - +0.062 (func and shift, fast)
+     - not run (incremental)
+     - 0 router violations
+     - 687,171 (no cell changed)
+   * - route-23
+     - 4d321df, fresh clone, release 2.1
+     - ``make signoff`` from an empty build folder: release 2.0 rebuilt (byte for byte route-22's) with its digest matched, ECO 2 applied, every own check of both databases, ``rics``, ``rics_133``, ``rics_eco2`` and ``rics_133_eco2`` SIGNOFF PASS (103 min); masks to order Metal1 to Metal4 and Via1 to Via3
+     - +0.261 at 7.5 ns (+1.069 at 8.333 ns)
+     - 0
+     - +0.062 (func and shift, fast)
+     - not run (incremental)
+     - 0 (sign-off deck), 0 router violations
+     - 687,171 (no cell changed)

@@ -27,3 +27,31 @@ rics_133,setup_slack_ns,0.26122
 rics_133,synth_cells,30632
 rics_133,timed_endpoints,23306
 rics_133,wire_length_um,2.15666e+06
+rics_133_eco2,bench_line_cycles,33446
+rics_133_eco2,cell_area_um2,687171
+rics_133_eco2,core_area_um2,3.30319e+06
+rics_133_eco2,die_area_um2,3.41348e+06
+rics_133_eco2,excepted_endpoints,3029
+rics_133_eco2,exceptions,35
+rics_133_eco2,hold_slack_ns,0.061603
+rics_133_eco2,max_delays_ns,80
+rics_133_eco2,period_ns,7.5
+rics_133_eco2,power_mw,54.9428
+rics_133_eco2,setup_slack_ns,0.26122
+rics_133_eco2,synth_cells,30669
+rics_133_eco2,timed_endpoints,23306
+rics_133_eco2,wire_length_um,2.1576e+06
+rics_eco2,bench_line_cycles,33446
+rics_eco2,cell_area_um2,687171
+rics_eco2,core_area_um2,3.30319e+06
+rics_eco2,die_area_um2,3.41348e+06
+rics_eco2,excepted_endpoints,3029
+rics_eco2,exceptions,35
+rics_eco2,hold_slack_ns,0.061603
+rics_eco2,max_delays_ns,80.833
+rics_eco2,period_ns,8.333
+rics_eco2,power_mw,50.0837
+rics_eco2,setup_slack_ns,1.06922
+rics_eco2,synth_cells,30669
+rics_eco2,timed_endpoints,23306
+rics_eco2,wire_length_um,2.1576e+06
