@@ -16,7 +16,7 @@ The change is ten spare gates of the west-end clusters `w0`, `w1` and `w3` wired
 
 Version 2.1 is the design and flow of commit 4d321df. Its release run, route-23, is `make signoff SIGNOFF_FLAGS=--record ECO2_RUN=route-23` in a fresh clone of 4d321df beside the locked limits, with an empty build folder and an empty HOME, at 8 threads for the flow, 4 for the ECO and 4 jobs for each sign-off run. It rebuilt release 2.0 from synthesis to GDS (database and netlist byte for byte those of route-22), checked its base-layer digest, applied ECO 2, ran every own script on both databases and gave SIGNOFF PASS for `rics` and `rics_133` (29 checks passed each) and for `rics_eco2` and `rics_133_eco2` (30 passed each). It took 103 minutes (build/signoff/times.txt): the release 2.0 flow 33, its own checks and views beside ECO 2's digest, edits, timing, GDS, own checks and views 19, and the four sign-off runs side by side 51.
 
-The RTL, model, testbench, constraints and flow of release 2.0 are unchanged in this commit, and ECO 2 lives in `eco/eco2/`: the patch of the RTL, model and tests that make applies to a copy in `build/eco2/`, the edit list for `eco/metal_eco.tcl`, the new photon bench, the committed base-layer digest and the make fragments. `make signoff` no longer runs the trial metal-only change of release 2.0, which ECO 2 has replaced as the proof of the pool; `make trial-signoff` still runs it, and `tests/cases/trial_eco/` stays as a test input.
+The RTL, model, testbench, constraints and flow stages of release 2.0 are unchanged in this commit. The floorplan check now takes an ECO's edit report and exempts the spare inputs that it names, and `eco/metal_eco.tcl` gained a query for a net's driver, layers that the new wires must keep off, and reports of the edited nets' wires. ECO 2 lives in `eco/eco2/`: the patch of the RTL, model and tests that make applies to a copy in `build/eco2/`, the edit list for `eco/metal_eco.tcl`, the new photon bench, the committed base-layer digest and the make fragments. `make signoff` no longer runs the trial metal-only change of release 2.0, which ECO 2 has replaced as the proof of the pool; `make trial-signoff` still runs it, and `tests/cases/trial_eco/` stays as a test input.
 
 ## Release 2.0
 
@@ -124,7 +124,7 @@ Closed in release 2.1 (route-23, commit 4d321df):
 - ECO 2 as a metal-only change: 23 edits with 10 spare gates, 0 cells added, removed, moved or resized, 27 nets routed again (26 edited and one neighbour), 0 router and antenna violations, no new wire on Metal5 or Via4; sign-off's `frozen` with `base_layers`, `placement`, `pins`, `pin_order`, `ports`, `outline` and `clock_tree` kept and an empty except list, `equiv` and `rtl` against the patched copy.
 - The design review's R1 to R4: the digest check before the ECO (`make eco2-digest`, seen to stop on a moved cell), the whole-block timing gate before the GDS (`make eco2-timing`, seen to stop on a negative slack), the bounds of the mask program that changes the mask while `RUN` is 1, and every `INFO` check changed in the copy.
 - The new photon bench (8 runs) passes on the copy's RTL and on the ECO's final netlist, and every run fails on release 2.0's RTL (`make eco2-new-tests-release`).
-- CI: `.ci/run` in a fresh clone of 4d321df with an empty HOME passed its 18 steps in 780 s (13.0 minutes, beside the release run's flow); the later commits change only `README.md`, `doc/` and `runs/`.
+- CI: `.ci/run` in a fresh clone of fd9eabd with an empty HOME passed its 18 steps in 591 s (9.9 minutes), and in a fresh clone of 4d321df in 780 s while the release run's flow ran beside it; the commits after 4d321df change only `README.md`, `doc/` and `runs/`.
 - The pending list is empty.
 
 Open:
