@@ -139,9 +139,11 @@ reset-sim: $(FLOW)/final.odb
 all-flow: $(FLOW)/final.gds reports final-reports
 
 # the own checks of the routed block, the pool's floorplan check on the placed and on the final database and seen to
-# fail on faulty copies, and the mask bench on the synthesized and the routed netlist
+# fail on faulty copies, the mask bench on the synthesized and the routed netlist, and the photon and handshake
+# benches on the routed netlist
 checks: all-flow
-	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan check-floorplan-final spare-faults mask-bench-synth mask-bench-netlist
+	$(MAKE) -k skew-table hold-share scan-sim reset-sim check-floorplan check-floorplan-final spare-faults mask-bench-synth mask-bench-netlist \
+	  photons-bench-netlist handshake-bench-netlist
 
 # hand-off views: abstract, netlist and GDS, then parasitics and the timing model of each grade one corner a session,
 # then the constraints of each grade, mode and corner with every mean-arrival reference resolved
@@ -175,11 +177,10 @@ freeze-pins:
 	git show $(PIN_RELEASE):doc/pins.rst | tclsh flow/freeze_pins.tcl > flow/pins.tcl.new
 	mv flow/pins.tcl.new flow/pins.tcl
 
-# the whole sign-off: the release 2.0 layout, then its own checks and views beside ECO 2 on its final database (the
-# base-layer digest first), then the sign-off run of each grade of both databases side by side, each in its own
-# folder; each run records its own rows in runs/signoff.csv, and the time of each part goes to build/signoff/times.txt
-SIGNOFF_JOBS ?= 4
-SIGNOFF_NAMES := $(GRADES) rics_eco2 rics_133_eco2
+# the whole sign-off: the layout from synthesis to GDS, its own checks and views, then the sign-off run of each grade
+# side by side, each in its own folder; each run records its own rows in runs/signoff.csv, and the time of each part
+# goes to build/signoff/times.txt
+SIGNOFF_JOBS ?= 6
 # the command runs even when an own check failed, and make then fails after it
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 signoff:
@@ -190,31 +191,23 @@ signoff:
 	part() { echo "$$1: $$(( ($$(date +%s) - $$2 + 30) / 60 )) min" >> $$times; }; \
 	start=$$(date +%s); \
 	$(MAKE) all-flow || status=1; \
-	part "release 2.0 flow from synthesis to GDS" $$start; \
+	part "flow from synthesis to GDS" $$start; \
 	start=$$(date +%s); \
-	( release=$$(date +%s); \
-	  result=0; \
-	  $(MAKE) -k checks views picture > build/signoff/release_checks.log 2>&1 || result=1; \
-	  $(MAKE) -k check-views pin-order >> build/signoff/release_checks.log 2>&1 || result=1; \
-	  part "release 2.0 own checks and views" $$release; \
-	  exit $$result ) & checks=$$!; \
-	eco=$$(date +%s); \
-	$(MAKE) FLOW_STAGES=no eco2-all > build/signoff/eco2.log 2>&1 || status=1; \
-	part "ECO 2 digest, edits, timing, GDS, own checks and views" $$eco; \
-	wait $$checks || status=1; \
-	tail -n 20 build/signoff/release_checks.log build/signoff/eco2.log; \
-	part "own checks and views of both databases, side by side" $$start; \
+	$(MAKE) -k checks views picture > build/signoff/checks.log 2>&1 || status=1; \
+	$(MAKE) -k check-views pin-order >> build/signoff/checks.log 2>&1 || status=1; \
+	tail -n 30 build/signoff/checks.log; \
+	part "own checks and views" $$start; \
 	start=$$(date +%s); \
 	pids=""; \
-	for name in $(SIGNOFF_NAMES); do \
+	for name in $(GRADES); do \
 	  signoff run signoff/$$name.toml -D flow=$(FLOW) -j $(SIGNOFF_JOBS) --out build/signoff/$$name $(SIGNOFF_FLAGS) \
 	    > build/signoff/$$name.log 2>&1 & pids="$$pids $$!"; \
 	  sleep 60; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	part "sign-off of both grades of both databases, side by side" $$start; \
-	for name in $(SIGNOFF_NAMES); do tail -n 3 build/signoff/$$name.log; done; \
-	case "$(SIGNOFF_FLAGS)" in *--record*) for name in $(SIGNOFF_NAMES); do \
+	part "sign-off of both grades, side by side" $$start; \
+	for name in $(GRADES); do tail -n 3 build/signoff/$$name.log; done; \
+	case "$(SIGNOFF_FLAGS)" in *--record*) for name in $(GRADES); do \
 	  grep -q "^$$name,period_ns," runs/signoff.csv || { echo "runs/signoff.csv has no rows of $$name"; status=1; }; \
 	done;; esac; \
 	cat $$times; \
@@ -249,8 +242,23 @@ clean-flow:
 ci:
 	bash tests/ci.sh
 
-test-model:
+test-model: bench-copy
 	python3 -m pytest -q tests
+
+# The release bench is tb/ as release 2.0 was signed off with it, plus the expectations of release 2.1, applied to
+# a copy whose mask vectors the copied bench reads.
+BENCH := build/bench
+.PHONY: bench-copy
+$(BENCH)/stamps/copy.md5: FORCE
+	@mkdir -p $(@D)
+	@find tb -type f | sort | xargs md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BENCH)/tb/rics_tb.sv: $(BENCH)/stamps/copy.md5
+	rm -rf $(BENCH)/tb
+	mkdir -p $(BENCH)/tb
+	cp -r tb/rics_tb.sv tb/vectors tb/mask_vectors $(BENCH)/tb/
+	patch --no-backup-if-mismatch -s -p1 -d $(BENCH) < tb/rics_tb_2.1.patch
+bench-copy: $(BENCH)/tb/rics_tb.sv
 
 test-units:
 	bash tests/unit/run.sh
@@ -274,7 +282,8 @@ picture: $(FLOW)/final.odb
 	SPARE_PLAN=$(FLOW)/reports/2_floorplan_spares.txt $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-spares.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 	SPARE_PLAN=$(FLOW)/reports/2_floorplan_spares.txt PICTURE_WIDTH=900 $(PYTHON_EXE) flow/picture.py $(FLOW)/final.def $(FLOW)/final-small.png $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PICTURE_LEFS)
 
-# the mask bench outside sign-off, the trial metal-only change of release 2.0, and ECO 2
+# the benches outside sign-off's bench and gate-level runs
+include tests/benches.mk
 include tests/mask_bench.mk
-include tests/trial_eco.mk
-include eco/eco2/eco2.mk
+include tests/photons_bench.mk
+include tests/handshake_bench.mk

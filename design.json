@@ -38,9 +38,9 @@
   ],
   "bench": {
     "top": "rics_tb",
-    "files": ["tb/rics_tb.sv"],
+    "files": ["build/bench/tb/rics_tb.sv"],
     "inc": [],
-    "data": ["tb/vectors", "tb/mask_vectors"],
+    "data": ["build/bench/tb/vectors", "build/bench/tb/mask_vectors"],
     "seconds": 30,
     "plusargs": ["+test=workload", "+test=dump_ready", "+test=cut_dump", "+test=mid_frame", "+test=table", "+test=markers", "+test=windows", "+test=registers", "+test=resets", "+test=resets_min", "+test=vectors", "+test=mask"]
   },

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, a review of the 133 MHz speed grade added SG1 to SG4, a review of ECO 1 (the detector mask of release 1.3) added E1 to E5, a review of release 2.0 (ECO 1 in the RTL, and spare cells) added S1 to S5, and a review of ECO 2 (the photon counter under the detector mask, metal-only, release 2.1) added R1 to R4. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
+The plan was reviewed against the statement of work before any design work. Each finding was worked as a concrete case, and the plan was changed as stated. A second review of the plan added the cases SR1 to SR4, a review of the 133 MHz speed grade added SG1 to SG4, a review of ECO 1 (the detector mask of release 1.3) added E1 to E5, a review of release 2.0 (ECO 1 in the RTL, and spare cells) added S1 to S5, a review of ECO 2 (the photon counter under the detector mask, metal-only, release 2.1) added R1 to R4, and a review of the register file's handshakes of release 3.0 added H1 to H3. The last column names the testbench run (``+test=NAME`` of the top-level bench), unit test or flow run that covers the finding.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +202,19 @@ The plan was reviewed against the statement of work before any design work. Each
      - minor
      - The interface states the exception for ``INFO[7:4]``, and the patch changes every check that reads ``INFO``.
      - interface (Registers, Release 2.1), verification plan (ECO 2)
+   * - H1
+     - ``rst_tdc_n`` falls in the ``pclk`` cycle before the edge that completes a table access. It clears the ``clk_tdc`` port's read data and refusal flag at once, while ``pclk``, which does not yet see the domain in reset, completes the access with them: a write refused because ``RUN`` is 1 ends without ``apb_pslverr``, and a read returns 0 from a table that holds other data. ``rst_core_n`` does the same to a counter read.
+     - medium
+     - The access results of the ``clk_tdc`` and ``clk_core`` ports have no reset. They load only when the domain performs the access, and ``pclk`` takes them only on the acknowledge.
+     - ``rics_handshake_tb`` ``+test=reset_results``, which fails on the handshakes of release 2.1 (``make handshake-bench-release``)
+   * - H2
+     - With the held data loaded when an access begins, a master that keeps a transfer in its setup phase through ``presetn`` makes the held data load at every ``pclk`` edge of the reset, while the receiving domain may still see the last request through its synchronizer.
+     - low
+     - No access begins while the ``pclk`` side is in reset.
+     - by reasoning only: with an APB master that keeps its address and write data stable in a transfer, nothing changes at the ports
+   * - H3
+     - The held-data checker judged a change only while the request or the receiver's synchronized request was high, but a receiver whose first synchronizer stage holds the request still starts two edges later.
+     - low
+     - The checker's guard includes the first synchronizer stage.
+     - ``tb/rics_held_data_check.sv`` in ``make handshake-bench``; a register file that reloads ``tdc_config_run`` while its request is low gives three more failures with it
+

@@ -3,57 +3,33 @@ Integration notes
 
 ``rics`` is Hornstone-RICS, a lifetime-filtered raster image correlation engine, as one flat hard block in IHP SG13G2. It takes photon records from the TDC array on its south edge and sends pixels and correlation sums to the host link on its north edge. It is configured over APB, runs on three mutually asynchronous clocks, and contains nine SRAM macros of the kit. This chapter gives what the chip needs to place, supply, clock, reset, time and test the block. The behaviour at the ports is specified in the interface chapter.
 
-This chapter describes release 2.0, a new layout of the release 1.3 function with a pool of spare cells for metal-only changes, and release 2.1, its metal-only change. Measured figures are from run |run| (commit |commit|), the release run of release 2.0, which built the block from an empty build folder and signed off both grades, unless they name run route-23, the release run of release 2.1.
+This chapter describes release 3.0, a new layout for a new mask set with the function of release 2.1 and the pool of spare cells of release 2.0. Measured figures are from run |run| (commit |commit|), its release run, which built the block from an empty build folder and signed off both grades.
 
-Release 2.0
+Release 3.0
 -----------
 
-Release 2.0 has the function of release 1.3 (interface chapter): ``CONTROL[3:2]`` is ``DETECTOR_MASK`` and ``INFO[7:4]`` is ``REVISION``, which still reads 1. The detector mask, which release 1.3 added to release 1.2's layout as ECO 1, is now in the RTL, and the block is placed and routed anew for a new mask set. For the chip, release 2.0 differs from release 1.3 as follows.
+Release 3.0 has the function of release 2.1 (interface chapter): ``CONTROL[3:2]`` is ``DETECTOR_MASK``, ``PHOTONS`` counts only the photons of detectors that are not masked, and ``INFO[7:4]`` (``REVISION``) reads 2. Its register file keeps the held data of its handshakes to ``clk_tdc`` and ``clk_core`` through ``presetn``, and performs an access that timed out while the domain's clock was stopped when the clock returns, as the interface's rules on configuration transfers, resets and domain accesses state. Releases 1.2 to 2.1 meet those rules only while ``presetn`` stays away from a transfer and the domain clocks run. For the chip, release 3.0 differs from release 2.1 as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - release 2.0 against release 1.3
+     - release 3.0 against release 2.1
+   * - masks to order
+     - all: the block is placed and routed anew
    * - ports, pins, pin orders, outline, macros, grid
      - unchanged; the pins keep the orders of release 1.1 (``make pin-order``)
    * - netlist and layout
-     - all new: the same function synthesized and placed again, with 780 spare cells in 43 clusters (Spare cells)
+     - all new, with the spare pool of release 2.0 (780 cells in 43 clusters), every cluster complete
    * - clocks
-     - a new tree on the same plan (trunk, taps, macro offsets); 49 spare flip-flops are sinks on ungated branches, 34 of them on ``clk_core`` outside the scheduled groups
+     - a new tree on the same plan (trunk, taps, macro offsets), with the spare flip-flops as sinks on ungated branches
    * - scan
-     - the same eight chains and ports; every spare flip-flop is on the chain of its clock, so the chains are longer (Scan)
+     - the same eight chains and ports, with the chain lengths of the new layout (Scan)
    * - timing, power and drop
-     - the figures of run |run| in this chapter and in the skew tables
+     - the figures of run |run| in this chapter, in the README and in the skew tables
    * - views
      - the same files (Hand-off views), built from the new database
-
-Release 2.1
------------
-
-Release 2.1 is release 2.0 changed in the metal and via layers alone (ECO 2), so that wafers already processed through the base layers of release 2.0 are finished with seven new masks. ``PHOTONS`` no longer counts the photons of a masked detector, and ``INFO[7:4]`` (``REVISION``) reads 2 (interface chapter, Release 2.1). With ``DETECTOR_MASK`` at 0 the block behaves as release 2.0 except for ``INFO[7:4]``. Its figures are from run route-23, which rebuilt release 2.0 from an empty build folder, checked its base layers against the digest of release 2.0, applied ECO 2 and signed off both grades of both releases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - item
-     - release 2.1 against release 2.0
-   * - masks to order
-     - Metal1, Metal2, Metal3, Metal4, Via1, Via2 and Via3. Every layer below Metal1, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of release 2.0 (GDS comparison of run route-23)
-   * - cells
-     - the same cells in the same places, fillers included; ten spare gates of clusters ``w0``, ``w1`` and ``w3`` are wired into the function (spare ledger)
-   * - ports, pins, pin orders, outline, abstract
-     - unchanged; the LEF of release 2.1 is that of release 2.0 byte for byte
-   * - clocks, scan, supply
-     - unchanged: no clock sink, reset load or scan hop is added, and the spare gates were already on the grid
-   * - timing, power and drop
-     - the figures of run route-23 in the README and in the skew tables of release 2.1 (``doc/skew_table_rics_eco2.rst``, ``doc/skew_table_rics_133_eco2.rst``)
-   * - views
-     - the same files, built from the release 2.1 database with ``make eco2-views`` into ``build/eco2/flow/views/``
-
-The spare pool left for the next change is listed per cluster in the spare ledger (``doc/spare_ledger.rst``). Every cluster but ``w0``, ``w1`` and ``w3`` is complete, and those three keep their flip-flops, buffers, XOR2 and AOI21.
 
 Spare cells
 -----------

@@ -97,10 +97,12 @@ Ports
 
 Every output is driven by a flip-flop. ``scan_en`` and ``scan_mode`` must be 0 in functional operation. Timing assumes that every input is driven by an sg13g2_buf_4 and every output carries 10 fF. Input and output delays count from the mean clock arrival at the port registers: 5.0 ns on the photon port, 3.3 ns on the result stream and 10 ns on APB, with a minimum of 0. In ``shift`` mode the scan ports have 10 ns of the 40 ns period.
 
+``clk_tdc`` and ``clk_core`` may stop at any time and restart without a reset. An access to a stopped domain times out (Domain accesses), and a configuration transfer waits for the clock. A reset needs all three clocks running.
+
 Photon port
 -----------
 
-One record is accepted per ``clk_tdc`` cycle at most. While ``ph_valid`` is high and ``ph_ready`` is low, ``ph_data`` must stay unchanged. ``ph_ready`` may fall without a transfer.
+One record is accepted per ``clk_tdc`` cycle at most. While ``ph_valid`` is high and ``ph_ready`` is low, ``ph_data`` must stay unchanged. ``ph_valid`` and ``ph_ready`` may each fall without a transfer.
 
 .. list-table:: Photon record
    :header-rows: 1
@@ -119,19 +121,19 @@ One record is accepted per ``clk_tdc`` cycle at most. While ``ph_valid`` is high
 
 The binner keeps a running pixel: a photon count and two filtered sums, A and B. A photon adds 1 to the count, and the weights ``wa`` and ``wb`` of its table entry {detector, bin} to A and B. The running count is 21 bits wide and the sums are signed 32 bits wide, so a pixel holds at most 1,048,576 (2\ :sup:`20`) photons without loss. A photon that arrives when the count is already 2\ :sup:`20` is not added, and sets the sticky status bit ``PHOTON_OVERFLOW``.
 
-``DETECTOR_MASK`` keeps the photons of one or both detectors out of the pixel. A photon whose detector bit selects a masked detector is accepted as usual and counted in ``PHOTONS`` (not in release 2.1), but adds nothing to the running pixel. It changes neither the count nor A and B, and it never sets ``PHOTON_OVERFLOW``, even when the count is at 2\ :sup:`20`. Markers and ``PIXELS`` are not affected, so with both detectors masked every pixel closes with count 0 and A = B = 0. The mask is judged when the photon is accepted.
+``DETECTOR_MASK`` keeps the photons of one or both detectors out of the pixel. A photon whose detector bit selects a masked detector is accepted as usual, but adds nothing to the running pixel and is not counted in ``PHOTONS``. It changes neither the count nor A and B, and it never sets ``PHOTON_OVERFLOW``, even when the count is at 2\ :sup:`20`. Markers and ``PIXELS`` are not affected, so with both detectors masked every pixel closes with count 0 and A = B = 0. The mask is judged when the photon is accepted.
 
-A pixel marker closes the running pixel. The pixel's count is the running count saturated to 255, and its A and B are the running sums saturated to the range -2048 to 2047. The result does not depend on the order of the photons. The running pixel then starts again from zero.
+A pixel marker closes the running pixel. The pixel's count is the running count saturated to 255, and its A and B are the running sums saturated to the range -2048 to 2047. Up to the count limit, the result does not depend on the order of the photons. The running pixel then starts again from zero.
 
 A line marker closes the current line and a frame marker closes the current frame. Both discard the running pixel, so photons after the last pixel marker of a line are lost. A frame marker also closes an open line, as invalid. A line is open when it has received at least one pixel since the last line marker, frame marker or stop.
 
 A line marker with no open line closes an empty line, which is invalid and counts like any other line. A line closed by a frame marker belongs to the frame that the marker ends.
 
-A line is valid when it holds exactly 256 pixels and was not cut by a stop or a reset. A line with more than 256 pixels is invalid, and sets the sticky status bit ``LINE_LONG``. Only its first 256 pixels are kept.
+A line is valid when it holds exactly 256 pixels and was not cut by a stop or a reset. A line with more than 256 pixels is invalid, and sets the sticky status bit ``LINE_LONG`` when it closes. Only its first 256 pixels are kept in the line ring, and every pixel is sent.
 
 A photon reaches its pixel's sums three ``clk_tdc`` cycles after acceptance. Markers pass through the same pipeline, so every photon accepted before a marker belongs to the pixel that the marker closes.
 
-With ``RUN`` at 0 the port accepts records and discards them, so the TDC is never stalled by a stopped engine. ``ph_ready`` is low while ``clk_tdc`` is in reset, while ``clk_tdc`` sees ``clk_core`` in reset (from at most four ``clk_tdc`` cycles after ``rst_core_n`` falls, through a synchronizer), while the pixel FIFO is being flushed after either reset, and while the pixel FIFO is too full to take every marker in flight. It is also low for one cycle when ``RUN`` falls, while the binner enters the stop into its pipeline.
+With ``RUN`` at 0 the port accepts records and discards them, so the TDC is never stalled by a stopped engine. ``ph_ready`` is low while ``clk_tdc`` is in reset, while ``clk_tdc`` sees ``clk_core`` in reset (from at most four ``clk_tdc`` cycles after ``rst_core_n`` falls, through a synchronizer), while the pixel FIFO is being flushed after either reset, and while the pixel FIFO is too full to take every marker in flight. It is also low when ``RUN`` falls, until the binner enters the stop into its pipeline: one cycle, or until the pixel FIFO has room for it. Table accesses are refused until then. Records discarded with ``RUN`` at 0 never enter the binner pipeline.
 
 Result stream
 -------------
@@ -153,7 +155,7 @@ Four kinds of words share the stream. While ``res_valid`` is high and ``res_read
      - [31] line valid, [30:9] zero, [8:0] pixels received in the line, saturating at 511
    * - 2
      - frame end
-     - [31] this frame closes a window, [30:16] zero, [15:0] lines closed since the last frame marker, stop or reset, saturating at 65,535
+     - [31] this frame closes a window, [30:16] zero, [15:0] lines closed since the last frame marker, stop or reset, not counting the line that the stop or reset closes, saturating at 65,535
    * - 3
      - correlation
      - one of the five words of a lag, below
@@ -190,12 +192,12 @@ where line y - r is the r-th line closed before y, A and B are the pixels' satur
 
 **Stop.** Clearing ``RUN`` stops acquisition. The binner discards its running pixel and closes the open line as invalid. The open window is abandoned: nothing of it is sent, its sums are cleared, and ``WINDOW_LOST`` is set if it held a closed line, counting the line that the stop closes. A window whose closing frame marker was accepted before the stop is still dumped. Setting ``RUN`` again restarts at the next frame marker.
 
-**Throughput.** The line ring holds the reference line, the 15 lines before it and at most four newer lines. When the correlator falls behind, back-pressure reaches ``ph_ready`` through the pixel FIFO, and no record is lost. With all 16 row lags valid, the correlator takes at most 33,792 ``clk_core`` cycles a line (``LANES`` = 4), which is a sustained pixel dwell of 1.1 us at 120 MHz and 0.99 us at 133 MHz. The testbench measures this at the result stream as the mean interval between line end words while the ring is full.
+**Throughput.** The line ring holds the reference line, the 15 lines before it and at most four newer lines. When the correlator falls behind, back-pressure reaches ``ph_ready`` through the pixel FIFO, and no record is lost. With all 16 row lags valid, the correlator takes at most 33,792 ``clk_core`` cycles a line (every ``LANES`` from 4 to 8), which is a sustained pixel dwell of 1.1 us at 120 MHz and 0.99 us at 133 MHz. The testbench measures this at the result stream as the mean interval between line end words while the ring is full.
 
 Registers
 ---------
 
-Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped address reads 0 and ignores writes, with ``apb_pslverr`` low. Local registers complete with no wait state. Registers marked tdc or core are read in their own clock domain through a request and acknowledge handshake, and complete after a few cycles of both clocks.
+Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped address reads 0 and ignores writes, with ``apb_pslverr`` low. Writes to ``INFO`` and to the counters are ignored, with no wait state and ``apb_pslverr`` low. Local registers complete with no wait state, except an access set up in the first ``pclk`` cycle after the release of ``presetn``, which takes one. Registers marked tdc or core are read in their own clock domain through a request and acknowledge handshake, and complete after a few cycles of both clocks.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -220,12 +222,12 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
      - ``INFO``
      - r
      - local
-     - [3:0] ``LANES``, [7:4] ``REVISION`` (reads 1; 2 in release 2.1)
+     - [3:0] ``LANES``, [7:4] ``REVISION``, reads 2
    * - 0x010
      - ``PHOTONS``
      - r
      - tdc
-     - records of kind photon accepted while running, including those dropped at the count limit and those of a masked detector, 32-bit wrapping count (release 2.1: without those of a masked detector)
+     - records of kind photon accepted while ``RUN`` is 1 in ``clk_tdc`` whose detector is not masked, including those dropped at the count limit, 32-bit wrapping count. With both detectors masked it stays unchanged
    * - 0x014
      - ``PIXELS``
      - r
@@ -254,24 +256,11 @@ Registers are 32 bits wide. Reserved bits read 0 and ignore writes. An unmapped 
 
 Counters are reset by the reset of their own domain.
 
-**Release 1.2 software.** Bits 3:2 of ``CONTROL`` and bits 7:4 of ``INFO`` were reserved in release 1.2. Software written for release 1.2 sees no change as long as it writes bits 3:2 of ``CONTROL`` as 0. ``REVISION`` reads 0 in release 1.2, 1 in releases 1.3 and 2.0, which have the same function, and 2 in release 2.1.
+A photon is counted in ``PHOTONS`` exactly when the binner takes it into the running pixel or drops it at the count limit, since both follow the same applied mask in the same cycle. A change of ``DETECTOR_MASK`` while ``RUN`` is 1 therefore reaches ``PHOTONS`` and the pixel in progress at the same photon, and the outcome given under Ordering rules holds for ``PHOTONS`` as for the pixel's count.
 
-**Release 2.1.** Release 2.1 changes ``PHOTONS`` and ``REVISION`` and nothing else.
+**Earlier releases.** ``REVISION`` reads 0 in release 1.2, 1 in releases 1.3 and 2.0, and 2 in releases 2.1 and 3.0. Bits 3:2 of ``CONTROL`` and bits 7:4 of ``INFO`` were reserved in release 1.2, so software written for it sees no change as long as it writes bits 3:2 of ``CONTROL`` as 0. In releases 1.3 and 2.0 ``PHOTONS`` also counts the photons of a masked detector. Software that must work with those releases reads ``REVISION`` to know whether it does.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - register
-     - release 2.1
-   * - ``PHOTONS``
-     - records of kind photon accepted while ``RUN`` is 1 in ``clk_tdc`` whose detector is not masked, including those dropped at the count limit, 32-bit wrapping count. A photon is counted exactly when the binner takes it into the running pixel or drops it at the count limit, since both follow the same applied mask in the same cycle. With both detectors masked ``PHOTONS`` stays unchanged
-   * - ``INFO[7:4]``
-     - ``REVISION`` reads 2
-
-A change of ``DETECTOR_MASK`` while ``RUN`` is 1 therefore reaches ``PHOTONS`` and the pixel in progress at the same photon, and the outcome given under Ordering rules holds for ``PHOTONS`` as for the pixel's count. With ``DETECTOR_MASK`` at 0 release 2.1 behaves as release 2.0 except for ``INFO[7:4]``, which reads 2 in place of 1. Software that must work with both releases reads ``REVISION`` to know whether ``PHOTONS`` includes the photons of a masked detector.
-
-**Live status bits.** ``TDC_RESET`` and ``CORE_RESET`` show the other domains' resets as seen in ``pclk`` through synchronizers. ``TDC_BLOCKED`` and ``CORE_BLOCKED`` show a handshake held by an access that timed out. ``CONFIG_BUSY`` is set while a configuration transfer to either domain is in progress.
+**Live status bits.** ``TDC_RESET`` and ``CORE_RESET`` show the other domains' resets as seen in ``pclk`` through synchronizers. ``TDC_BLOCKED`` and ``CORE_BLOCKED`` show a handshake held by an access that timed out. ``CONFIG_BUSY`` is set while a configuration transfer to either domain is in progress, including one that waits for a domain in reset or for a stopped clock.
 
 **Configuration transfer.** A write of ``CONTROL`` takes effect in ``pclk`` at once, and is sent to ``clk_tdc`` and ``clk_core`` by a request and acknowledge handshake with held data. The held data change only when a request starts. A write during a transfer is sent when that transfer ends, as the newest value. The whole of ``CONTROL`` is sent again whenever ``presetn``, ``rst_tdc_n`` or ``rst_core_n`` is released. Each domain applies the value when its handshake receives it: ``RUN`` and ``DETECTOR_MASK`` in ``clk_tdc``, ``FRAMES_MINUS_ONE`` and ``PIXEL_OUT`` in ``clk_core``. The mask therefore always reaches ``clk_tdc`` in the same transfer as ``RUN``. A change of ``FRAMES_MINUS_ONE`` applies from the next window that opens.
 
@@ -285,6 +274,8 @@ A change of ``DETECTOR_MASK`` while ``RUN`` is 1 therefore reaches ``PHOTONS`` a
      - outcome
    * - the domain is seen in reset when the access starts
      - completes at once with ``apb_pslverr``
+   * - the domain is seen in reset during the access
+     - completes with ``apb_pslverr``
    * - the domain's handshake is blocked (``TDC_BLOCKED`` or ``CORE_BLOCKED``)
      - completes at once with ``apb_pslverr``
    * - no acknowledge within 64 ``pclk`` cycles of the access phase
@@ -312,9 +303,9 @@ Each reset is asserted asynchronously and released through a reset synchronizer 
    * - ``rst_tdc_n``
      - Binner pipeline and running pixel cleared, ``ph_ready`` low, photon and pixel counters cleared. The table keeps its contents. ``clk_core`` flushes the pixel FIFO with ``clk_tdc`` after the release, then closes its open line as invalid and abandons the open window (``WINDOW_LOST`` if it held a line). Sums of lines already closed are discarded with the window. Correlation restarts at the next frame marker. The applied ``DETECTOR_MASK`` is cleared with the rest of the domain, and ``RUN`` with it, so no record is binned under the cleared mask. ``pclk`` sends the whole of ``CONTROL`` again after the release, and the mask returns in the same transfer as ``RUN``.
    * - ``rst_core_n``
-     - Line ring, correlator, accumulator and result stream cleared. ``res_valid`` falls at once, so a dump in progress is cut. ``ph_ready`` falls within four ``clk_tdc`` cycles, and records accepted before it falls are discarded with the FIFO, which is flushed after the release. After the release the accumulator writes zero to all 512 lags (512 cycles) before any sum is added. ``pclk`` sets ``WINDOW_LOST`` if ``RUN`` is 1, and sends ``CONTROL`` again. The mask applied in ``clk_tdc`` stays as it is, and the resent ``CONTROL`` carries the same value.
+     - Line ring, correlator, accumulator and result stream cleared. ``res_valid`` falls at once, so a dump in progress is cut. ``ph_ready`` falls within four ``clk_tdc`` cycles, and records accepted before it falls are discarded with the FIFO, which is flushed after the release. Pixel markers that have not reached the pixel FIFO when ``ph_ready`` falls are discarded without being counted in ``PIXELS``. After the release the accumulator writes zero to all 512 lags (512 cycles) before any sum is added. ``pclk`` sets ``WINDOW_LOST`` if ``RUN`` is 1, and sends ``CONTROL`` again. The resent ``CONTROL`` reaches ``clk_core`` before the first record after the flush, and the first line after the flush is judged on the pixels received after it. The mask applied in ``clk_tdc`` stays as it is, and the resent ``CONTROL`` carries the same value.
    * - ``presetn``
-     - ``CONTROL``, ``STATUS`` and the handshakes' ``pclk`` sides cleared, which clears ``DETECTOR_MASK``. ``apb_pready`` is low during the reset. After the release ``CONTROL`` (now 0, so ``RUN`` is 0 and no detector is masked) is sent to both domains, which then stop. Until that transfer arrives, ``clk_tdc`` keeps its ``RUN`` and mask.
+     - ``CONTROL``, ``STATUS`` and the handshakes' ``pclk`` sides cleared, which clears ``DETECTOR_MASK``. The data held for a transfer or an access to another domain are kept, so a transfer or access that the domain has already seen is completed there as written. ``apb_pready`` is low during the reset. After the release ``CONTROL`` (now 0, so ``RUN`` is 0 and no detector is masked) is sent to both domains, which then stop. Until that transfer arrives, ``clk_tdc`` keeps its ``RUN`` and mask, and ``clk_core`` its ``PIXEL_OUT`` and ``FRAMES_MINUS_ONE``.
 
 **Minimum length.** Each reset must be held low for at least 100 ns while all three clocks run, which is five ``pclk``, eight ``clk_tdc`` and twelve ``clk_core`` cycles. This covers the two-stage synchronizers through which the other domains must see it. The pixel FIFO's pointers are reset asynchronously only when ``rst_tdc_n`` and ``rst_core_n`` are low together, at power-up.
 

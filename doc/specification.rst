@@ -74,9 +74,9 @@ The binner's pipeline has four stages:
 
 A photon therefore reaches its pixel sums three cycles after acceptance. Markers travel in the same stages. The running count is 21 bits and saturates at 2\ :sup:`20`. The running sums are signed 32 bits, so 2\ :sup:`20` photons of weight -2048 to 2047 cannot wrap. Saturation to the 8-bit count and 12-bit components happens once, at pixel close (DR9).
 
-``ph_ready`` is high only when the FIFO has room for every marker that could be in the four stages, judged from the write side's synchronized read pointer. When the ``clk_tdc`` copy of ``RUN`` falls, ``ph_ready`` is held low for one cycle and a stop enters the pipeline in that cycle, so the stop follows every record accepted before it.
+``ph_ready`` is high only when the FIFO has room for every marker that could be in the four stages, judged from the write side's synchronized read pointer. When the ``clk_tdc`` copy of ``RUN`` falls, ``ph_ready`` is held low until a stop enters the pipeline, one cycle later or once the pixel FIFO has room for it, so the stop follows every record accepted before it.
 
-The detector mask is applied at acceptance. A 2:1 select on ``ph_data[8]`` picks the mask bit of the photon's detector from ``u_tdc_port.detector_mask``, and a set bit gates the photon out of ``stage1_photon`` and out of the table enable register. The photon still raises ``photon_accepted``, so ``PHOTONS`` counts it, but it reads no table entry and never reaches the sum update. It therefore cannot add to the count or set ``PHOTON_OVERFLOW``. The table address register still loads from a masked photon, which is harmless with the enable low. Markers are never masked. The applied mask acts one cycle before the binner's registered copy of ``RUN``, so when ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask and then discarded with the stopped pixel.
+The detector mask is applied at acceptance. A 2:1 select on ``ph_data[8]`` picks the mask bit of the photon's detector from ``u_tdc_port.detector_mask``, and a set bit gates the photon out of ``stage1_photon``, out of the table enable register and out of the photon counter's enable (``photon_accepted``). The photon still raises ``photon_accepted``, so ``PHOTONS`` counts it, but it reads no table entry and never reaches the sum update. It therefore cannot add to the count or set ``PHOTON_OVERFLOW``. The table address register still loads from a masked photon, which is harmless with the enable low. Markers are never masked. The applied mask acts one cycle before the binner's registered copy of ``RUN``, so when ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask and then discarded with the stopped pixel.
 
 The table macro's pins (address, data, enable, write) are driven by registers without asynchronous reset. An asynchronous ``rst_tdc_n`` then cannot change a macro pin inside the macro's setup and hold window, and the table keeps its contents through a reset in mid-traffic. The registers' next state is held idle while the domain is in reset. APB table accesses use the same pin registers while the binner is stopped and empty.
 
@@ -144,7 +144,9 @@ Register file and handshakes
 
 The register file holds ``CONTROL``, ``STATUS`` and ``INFO`` in ``pclk``. Each other domain has two four-phase handshakes with held data, one for configuration and one for domain accesses, and the domains report events (``PHOTON_OVERFLOW``, ``LINE_LONG``, ``WINDOW_LOST``) by a four-phase handshake each. A four-phase handshake returns to idle whichever end is reset, because a reset end drops its level and the other end follows it.
 
-``DETECTOR_MASK`` is ``CONTROL[3:2]``. The ``clk_tdc`` configuration handshake carries it in the held-data register ``tdc_config_detector_mask``, which loads together with ``tdc_config_run`` when a request starts. ``tdc_port`` applies both on receipt, so the mask and ``RUN`` always reach ``clk_tdc`` in one transfer, including the transfer that follows the release of any reset. ``INFO[7:4]`` is the constant ``REVISION``, which is 1.
+The held-data registers of the four handshakes from ``pclk`` have no reset. ``presetn`` clears a request at once, while the receiving domain can still see it high through its synchronizer and sample the held data for up to two of its edges, and a clear in that window would hand the domain data that no write made, at a time that no clock edge bounds. The configuration held data load when a request starts. An access loads its held data when it begins, since its request is then low and the receiver has finished with the old data. The access's start then stays pending until the handshake is idle, through a time-out too (``tdc_access_pending``, ``core_access_pending``). An access that begins while the previous one's acknowledge is still high, because the domain's clock stopped, is therefore sent when that acknowledge falls. A handshake blocked by a time-out is freed by its acknowledge or by a reset of either end.
+
+``DETECTOR_MASK`` is ``CONTROL[3:2]``. The ``clk_tdc`` configuration handshake carries it in the held-data register ``tdc_config_detector_mask``, which loads together with ``tdc_config_run`` when a request starts. ``tdc_port`` applies both on receipt, so the mask and ``RUN`` always reach ``clk_tdc`` in one transfer, including the transfer that follows the release of any reset. ``INFO[7:4]`` is the constant ``REVISION``, which is 2.
 
 .. list-table:: Reset and clock crossings
    :header-rows: 1
@@ -170,10 +172,10 @@ The register file holds ``CONTROL``, ``STATUS`` and ``INFO`` in ``pclk``. Each o
      - bit synchronizers, held data sampled after the request is seen
    * - configuration held data (``tdc_config_run``, ``tdc_config_detector_mask``, ``core_config_pixel_out``, ``core_config_frames_minus_one``)
      - pclk to tdc and core
-     - held data, changed only when a request starts and loaded in the domain on the synchronized request
+     - held data without reset, changed only when a request starts and loaded in the domain on the synchronized request
    * - access request, acknowledge
      - pclk to tdc and core, back
-     - bit synchronizers, held address and data, held read data
+     - bit synchronizers, held address and data without reset, loaded when an access begins with its request low, held read data
    * - event request, acknowledge
      - tdc and core to pclk, back
      - bit synchronizers
@@ -365,10 +367,12 @@ The Metal5 straps over the rows tie the TopMetal1 straps together along the rows
 
 Each strap sits in the middle of a row, between two rails. The grid generator makes no via between a rail and a Metal5 strap that runs along it, and it drops a rail's stack to TopMetal1 wherever a Metal5 strap of either net lies in its path, even one of its own net. A strap over a rail therefore leaves that rail unconnected, and the generator stops with PDN-0178 (one remaining channel around each strap) and PDN-0179. With the straps between the rails, every rail keeps all its stacks. The strap pairs are placed from the rows and the macro rows by query, with the channel's centre line, where the trunk buffers stand, midway between two pairs. The router can still lay a trunk segment on another Metal5 track, and the clearance between the trunk's wires and the straps, at least the trunk's 0.42 um spacing, is measured by ``make route-plan`` on the routed database.
 
-Release 2.0 and the detector mask
----------------------------------
+Releases
+--------
 
-Release 1.3 added the detector mask (Binner, Register file and handshakes) to the routed layout of release 1.2 as ECO 1, which added 39 cells and removed 13. Release 2.0 is a new layout for a new mask set. The RTL freeze of release 1.2 is opened for this one change, and its reason is release 1.3: the RTL, the model and the tests take ECO 1's patch exactly as release 1.3 signed it off (run route-20), and nothing else. The function is that of release 1.3, and ``INFO[7:4]`` (``REVISION``) still reads 1. ``LANES`` stays 4, and the outline, pins and pin orders, macro places, power grid, clock plan and port budgets stay as in release 1.2. Release 1.3 is built from its own commit.
+Release 3.0 is a new layout for a new mask set. Its function is that of release 2.1: the detector mask of ECO 1 (release 1.3) and the photon counter under the mask of ECO 2 (release 2.1) are in the RTL, the model and the tests as those releases signed them off, and ``INFO[7:4]`` (``REVISION``) reads 2. The release bench is that of release 2.1: the bench of release 2.0 in ``tb/``, with release 2.1's expectations applied to a copy by ``make bench-copy``. ``LANES`` stays 4, and the outline, pins and pin orders, macro places, power grid, clock plan, port budgets and spare pool stay as in release 2.0.
+
+Release 1.3 was ECO 1 on the routed layout of release 1.2 (39 cells added, 13 removed), release 2.0 a new layout with ECO 1 in the RTL and the spare pool, and release 2.1 ECO 2 on the layout of release 2.0, in the metal and via layers alone. Each is built and signed off by ``make signoff`` at its own commit: 9f5b962 (1.3), 2af8aa3 (2.0) and 4d321df (2.1).
 
 Spare cells
 -----------
@@ -463,18 +467,18 @@ The outline stays as frozen, and the die area goal leaves no room to grow it, so
 Metal-only changes
 ------------------
 
-A functional change after release 2.0 is made in the metal and via layers alone: spare cells are rewired, and no cell is added, removed, moved or resized. The change to the RTL comes as a patch applied to a copy, which the release's script synthesizes, and the rewiring as an edit list that ``eco/metal_eco.tcl`` applies to the routed final database.
+A functional change to a released layout with the spare pool is made in the metal and via layers alone: spare cells are rewired, and no cell is added, removed, moved or resized. The change to the RTL comes as a patch applied to a copy, which the release's script synthesizes, and the rewiring as an edit list that ``eco/metal_eco.tcl`` applies to the routed final database.
 
 An edit connects one pin of a spare cell, or of a released cell, to a net. The net is named by what survives a rebuild of the layout: a port, a pin of a named register or spare cell, a net that synthesis names from the RTL, or a logic function of ports and register outputs, which the script finds among the layout's nets by random simulation. The script takes the spare cells and nets that it rewires off ``dont_touch``, refuses any edit that would add, remove, move or resize a cell, and compares the edited netlist with the patched netlist by random simulation before it routes. Only the touched nets are routed again, incrementally, with the clock trunk's non-default-rule wires held as special wiring. No antenna repair runs, since it adds diodes: a violation on a new net is fixed by a layer change or by wiring a spare diode of the cluster, and the script fails on any that is left. Slew, capacitance, fanout and slack are checked on every touched net.
 
-A used spare flip-flop keeps its ``spare_`` name and its ungated clock. Where it stands for an RTL register below a clock gate, a spare multiplexer gives it the enable, and sign-off's equivalence check proves the two equal (S3). The trial change that proves the pool before the release is a test input (``tests/cases/trial_eco/``): it adds ``CONTROL[4]`` as a read-write bit below the held-data clock gate of the register file, with its read-back, from the ``pclk`` flip-flop, both multiplexers, a NOR2, the AOI21 and an inverter of cluster ``w0``. ``make trial-signoff`` runs it on the routed database and signs it off against the patched copy (``equiv``, ``rtl``) and against the routed database (``frozen`` with ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``ports``, ``outline`` and ``clock_tree`` kept), with the routing, antenna, electrical, structure, placement, macro and grid checks.
+A used spare flip-flop keeps its ``spare_`` name and its ungated clock. Where it stands for an RTL register below a clock gate, a spare multiplexer gives it the enable, and sign-off's equivalence check proves the two equal (S3). The trial change that proved the pool before release 2.0 is a test input (``tests/cases/trial_eco/``): it adds ``CONTROL[4]`` as a read-write bit below the held-data clock gate of the register file, with its read-back, from the ``pclk`` flip-flop, both multiplexers, a NOR2, the AOI21 and an inverter of cluster ``w0``. At commit 2af8aa3, ``make trial-signoff`` runs it on the routed database and signs it off against the patched copy (``equiv``, ``rtl``) and against the routed database (``frozen`` with ``base_layers``, ``placement``, ``pins``, ``pin_order``, ``ports``, ``outline`` and ``clock_tree`` kept), with the routing, antenna, electrical, structure, placement, macro and grid checks.
 
-Release 2.1 and ECO 2
----------------------
+ECO 2 (release 2.1)
+-------------------
 
-Release 2.1 is release 2.0 with one functional change, made in the metal and via layers alone, so that wafers already processed through the base layers of release 2.0 can be finished as release 2.1. The change is the chip team's request. With one detector masked, ``PHOTONS`` of release 2.0 still counts the dark counts and afterpulses that the mask keeps out of the pixels, so software cannot compare the photon rate with the pixel counts. In release 2.1 ``PHOTONS`` counts only the photons that the binner takes into the running pixel or drops at the count limit, and ``INFO[7:4]`` (``REVISION``) reads 2, so software can tell the two meanings apart (interface chapter, Release 2.1).
+Release 2.1 is release 2.0 with one functional change, made in the metal and via layers alone, so that wafers already processed through the base layers of release 2.0 can be finished as release 2.1. The change is the chip team's request. With one detector masked, ``PHOTONS`` of release 2.0 still counts the dark counts and afterpulses that the mask keeps out of the pixels, so software cannot compare the photon rate with the pixel counts. In release 2.1 ``PHOTONS`` counts only the photons that the binner takes into the running pixel or drops at the count limit, and ``INFO[7:4]`` (``REVISION``) reads 2, so software can tell the two meanings apart (interface chapter, Registers).
 
-In the RTL the counter's enable becomes the binner's take signal for the pixel (``photon_accepted = take_bin``), and the revision constant becomes 2. Nothing else changes. The RTL, model, testbench and flow of release 2.0 stay as released, and ``make`` still builds and signs off release 2.0 (``rics``, ``rics_133``). ECO 2 lives in ``eco/eco2/``: a patch to the RTL, the model and the tests, which make applies to a copy in ``build/eco2``, and an edit list for ``eco/metal_eco.tcl`` on the release 2.0 final database. The copy's RTL is synthesized by the release's script, and that netlist is the ECO's reference for the netlist comparison and for sign-off's equivalence check.
+In the RTL the counter's enable becomes the binner's take signal for the pixel (``photon_accepted = take_bin``), and the revision constant becomes 2. Nothing else changes. ECO 2 lives in ``eco/eco2/`` and runs at commit 4d321df, where ``make signoff`` builds release 2.0, applies the ECO and signs off both. It holds a patch to the RTL, the model and the tests, which make applies to a copy in ``build/eco2``, and an edit list for ``eco/metal_eco.tcl`` on the release 2.0 final database. The copy's RTL is synthesized by the release's script, and that netlist is the ECO's reference for the netlist comparison and for sign-off's equivalence check.
 
 **Base layers.** No database or GDS is committed, so ECO 2 always starts from a rebuild of release 2.0, and a rebuild that moved one cell would take the edits, the frozen comparison and the GDS comparison with it unnoticed (R1). ``eco/eco2/release_2.0.digest`` holds a digest of the base layers of release 2.0 from the database and GDS of its release run route-22: every cell's name, master, place and orientation (150,938 cells, fillers and spares included), and the shapes of every GDS layer below Metal1, hashed cell by cell through the hierarchy, with the versions of the tools that built it and the flow's thread count. ``make eco2-digest`` computes the same digest of the rebuilt release, and the ECO stops unless it is equal. Tool versions that differ are printed but do not decide. ``make eco2-digest-fault`` shows the stop on a copy with one binner flip-flop moved by one site in both the database and the GDS.
 

@@ -453,10 +453,10 @@ Not covered
 * A lost reset of the mask applied in ``clk_tdc`` is not visible at the ports, since the mask is loaded with ``RUN`` in every transfer and ``RUN`` resets to 0 with it.
 * The applied mask acts one ``clk_tdc`` cycle before the binner's registered copy of ``RUN``. When ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask, read from the table and added to a pixel that the stop then discards. Nothing changes at the ports, and the bench allows that one read.
 
-ECO 2
------
+Photon counter under the mask
+-----------------------------
 
-ECO 2 (release 2.1) counts in ``PHOTONS`` only the photons whose detector is not masked, and ``INFO`` reads ``REVISION`` 2. The release 2.0 bench, model and tests stay in ``tb/``, ``model/`` and ``tests/`` as released. ``eco/eco2/eco2.patch`` changes, in the copy that ``make eco2-copy`` builds in ``build/eco2/``, the RTL and the model, and in the bench and tests only the expectations that the new function changes. Every other check runs unchanged on the copy. The copy's bench reads its mask programs from ``build/eco2/tb/mask_vectors/``, which the patched generator wrote.
+Since release 2.1 ``PHOTONS`` counts only the photons whose detector is not masked, and ``INFO`` reads ``REVISION`` 2. The bench, its vectors and its mask programs in ``tb/`` are those of release 2.0, which stay as they were signed off. ``tb/rics_tb_2.1.patch`` changes, in the copy that ``make bench-copy`` builds in ``build/bench/tb/``, only the expectations that the new function changes, and every other check runs unchanged on the copy. That copy is the release bench, which ``design.json`` names. It reads its mask programs from ``build/bench/tb/mask_vectors/``, which equal the output of ``python3 -m model.make_mask_vectors`` (a model test checks it). The RTL, the model and the tests in ``tests/`` carry the change itself.
 
 Changed checks
 ~~~~~~~~~~~~~~
@@ -495,7 +495,7 @@ The mask programs' other checks (every result word, the open pixels' splits, ``P
 New tests
 ~~~~~~~~~
 
-``eco/eco2/tb/rics_photons_tb.sv`` is a bench of its own for ``rics``, written from the interface and the ECO 2 function. It drives the ports alone and needs no vectors or table contents, since it judges only pixel counts and counters. Every pixel holds fewer than 255 photons, apart from the count-limit pixel, and every photon is followed by a pixel marker, so the sum of the counts of the pixel words is the number of photons taken into pixels. ``PHOTONS`` must have risen by exactly that sum.
+``tb/rics_photons_tb.sv`` is a bench of its own for ``rics``, written from the interface and the function of release 2.1. Sign-off runs it on the RTL as an extra bench, counted by coverage and mutants. It drives the ports alone and needs no vectors or table contents, since it judges only pixel counts and counters. Every pixel holds fewer than 255 photons, apart from the count-limit pixel, and every photon is followed by a pixel marker, so the sum of the counts of the pixel words is the number of photons taken into pixels. ``PHOTONS`` must have risen by exactly that sum.
 
 .. list-table::
    :header-rows: 1
@@ -518,12 +518,12 @@ New tests
    * - ``count_limit``
      - detector 1 masked: 2\ :sup:`20` photons of detector 0 in one pixel among 400 of detector 1, ``PHOTONS`` risen by 2\ :sup:`20` and no ``PHOTON_OVERFLOW``; five more of detector 0 among 200 of detector 1 are dropped, counted and set ``PHOTON_OVERFLOW``; the pixel closes at 255 and the next one counts again
 
-The copy also holds a new model test file, ``tests/test_masked_photons.py``: ``INFO`` with ``REVISION`` 2, ``PHOTONS`` equal to the photons in pixels for each of the four masks, ``PHOTONS`` and the open pixel switching at the same photon for every photon of a mask change, and the count limit with detector 1 masked. On release 2.0's model six of its seven tests fail. The one with no detector masked passes there, as it must.
+The model tests include ``tests/test_masked_photons.py``: ``INFO`` with ``REVISION`` 2, ``PHOTONS`` equal to the photons in pixels for each of the four masks, ``PHOTONS`` and the open pixel switching at the same photon for every photon of a mask change, and the count limit with detector 1 masked. On release 2.0's model six of its seven tests fail. The one with no detector masked passes there, as it must.
 
 Targets
 ~~~~~~~
 
-``eco/eco2/bench.mk`` builds the new bench with Verilator and the cell and macro models of ``tests/mask_bench.mk``, and judges each run as sign-off judges a bench run.
+``tests/photons_bench.mk`` builds the photon bench with Verilator and the cell and macro models of ``tests/mask_bench.mk``, and judges each run as sign-off judges a bench run.
 
 .. list-table::
    :header-rows: 1
@@ -531,62 +531,53 @@ Targets
 
    * - target
      - what it runs
-   * - ``make eco2-copy``
-     - the patched copy in ``build/eco2/``, with its ``design.json`` naming the copy's RTL, bench, vectors and model
-   * - ``make eco2-test-model``
-     - ``python3 -m pytest -q tests`` in the copy
-   * - ``make eco2-new-tests``
-     - the eight new runs on the copy's RTL
-   * - ``make eco2-new-tests-netlist``
-     - the eight new runs on the netlist ``ECO2_NETLIST``, by default ``build/eco2/flow/final.v``
-   * - ``make eco2-new-tests-release``
-     - the eight new runs on release 2.0's RTL. It passes only when every run fails, and prints the first messages of each
+   * - ``make bench-copy``
+     - the release bench in ``build/bench/tb/``: ``tb/`` with ``tb/rics_tb_2.1.patch`` applied
+   * - ``make photons-bench``
+     - the eight runs on the RTL, in CI
+   * - ``make photons-bench-synth``
+     - the eight runs on the synthesized netlist, ``$(FLOW)/1_synth.v``
+   * - ``make photons-bench-netlist``
+     - the eight runs on the routed netlist, ``$(FLOW)/final.v``, in ``make signoff``
 
-Results
-~~~~~~~
+Release 2.1 was signed off as ECO 2, a metal-only change of release 2.0, at commit 4d321df. There the same bench was ``eco/eco2/tb/rics_photons_tb.sv``, every run was seen to fail on release 2.0's RTL (``make eco2-new-tests-release``, with the first messages listed in the verification chapter of that commit), and the copy's bench alone missed one mutant, ``config_start`` stuck at 1 in ``tdc_port.sv:53``, which the photon bench's ``reset_apb`` catches.
 
-The copy's model tests passed (116 tests, 16.5 s). The new runs passed on the copy's RTL (``count_limit`` 1.4 to 2.9 s, each other run under 0.2 s, after a build of about 20 s) and on the netlist that the release's synthesis script gave for the copy's RTL (``count_limit`` 4.4 s, each other run under 0.4 s, after a build of about 110 s). In the release run of release 2.1 (route-23) they passed on the ECO's final netlist, as ``make signoff`` runs them (``count_limit`` 41.5 s, each other run under 1.5 s). ``signoff run --only lock,design,bench,coverage,mutants`` on the copy, with the new bench as an extra bench, passed the copy's twelve bench runs in 29.0 s (``rtl_simulation_s``) and gave the figures below.
+Register file handshakes
+------------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - figure
-     - copy with the new bench
-   * - lines covered
-     - 99.57%
-   * - branches covered
-     - 98.25%
-   * - mutants caught, all modules
-     - 30 of 30 (29 by the copy's bench alone)
-   * - mutants caught, control logic
-     - 19 of 20, the survivor being that of release 2.0 in ``binner.sv:166``
-
-The mutant that the copy's bench alone misses is ``config_start`` stuck at 1 in ``tdc_port.sv:53``, which makes ``clk_tdc`` drop ``RUN`` as soon as ``presetn`` falls. Release 2.0's bench caught it through ``PHOTONS`` around ``presetn`` in ``reset_apb``, whose photons are now all of masked detectors. The new run ``reset_apb`` catches it: planted in a scratch copy of the copy's RTL, it failed with ``PHOTONS rose by 27, but 29 photons of unmasked detectors were accepted before the release``.
-
-On release 2.0's RTL every new run fails (``make eco2-new-tests-release``), with these first messages:
+``tb/rics_handshake_tb.sv`` is a bench of its own for ``rics``, written from the interface's rules on configuration transfers, domain accesses and resets. It drives the ports alone, with its own clocks, and can stop ``clk_tdc`` at a chosen edge. Its edges are placed so that no ``clk_tdc`` edge meets a ``pclk`` edge or a swept reset edge. Sign-off runs it on the RTL as an extra bench, counted by coverage and mutants.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - run
-     - first message on release 2.0's RTL
-   * - ``mask_none``
-     - ``INFO 00000014: REVISION not 2``, its only failure, since with no detector masked ``PHOTONS`` is unchanged
-   * - ``mask_detector0``
-     - ``mask 1, window 0: PHOTONS rose by 3601, but the pixels took 1809 photons``
-   * - ``mask_detector1``
-     - ``mask 2, window 0: PHOTONS rose by 3708, but the pixels took 1887 photons``
-   * - ``mask_both``
-     - ``mask 3, window 0: PHOTONS rose by 3122, but the pixels took 0 photons``
-   * - ``mask_change``
-     - ``mask 0 to 1 while running: PHOTONS rose by 1165, but the pixels took 999 photons``, and likewise at all eight changes
-   * - ``reset_tdc``
-     - ``mask 1 before rst_tdc_n 0: PHOTONS rose by 291, but the pixels took 146 photons``, and after each reset, for example ``PHOTONS 210 after the reset, but the pixel took 99 photons``
-   * - ``reset_apb``
-     - ``mask 1 before presetn 0: PHOTONS rose by 42, but the pixels took 26 photons``, and after each ``presetn``, for example ``PHOTONS rose by 79, but only 47 photons of unmasked detectors were accepted before CONTROL = 0 arrived``
-   * - ``count_limit``
-     - ``mask 2 before the count limit: PHOTONS rose by 19, but the pixels took 14 photons``, then ``PHOTONS rose by 1048976 at the count limit, expected 1048576``
+     - what it checks
+   * - ``presetn_run``
+     - ``CONTROL`` = 0x0000_0003 applied in both domains, photons and pixel markers at one record a ``clk_tdc`` cycle, ``res_ready`` high. A write of the same value, then ``presetn`` falling at 100 points 0.5 ns apart across the ``clk_tdc`` edges that take the transfer, held 100 ns. ``ph_ready`` must not fall before the release (no stop), and every pixel marker taken up to 40 ns before the release must give its pixel word
+   * - ``presetn_pixel_out``
+     - the same at 133 points 0.25 ns apart across the ``clk_core`` edges that take the transfer: pixel words keep coming until the ``CONTROL`` = 0 transfer after the release, so ``PIXEL_OUT`` stays 1
+   * - ``clock_stop``
+     - ``RUN`` = 0. A ``TABLE`` read completes, ``clk_tdc`` stops 0, 1 or 2 of its cycles later, a ``TABLE`` write then ends with ``apb_pslverr`` after the time-out, ``STATUS`` shows ``ACCESS_TIMEOUT`` and ``TDC_BLOCKED``, and accesses while blocked end with ``apb_pslverr``. ``clk_tdc`` runs again 10, 40 or 70 ``pclk`` cycles later (nine cases). Once ``TDC_BLOCKED`` clears, the entry must read back the written data
+   * - ``reset_results``
+     - ``rst_tdc_n`` or ``rst_core_n`` falling at 200 points 0.5 ns apart, from four ``pclk`` cycles before the completion of a domain access to one after it, held 100 ns: a ``TABLE`` write refused because ``RUN`` is 1 must end with ``apb_pslverr`` and leave the entry unchanged, a ``TABLE`` read must end with ``apb_pslverr`` or the entry's data, and a ``LINES_INVALID`` read with ``apb_pslverr`` or the counter's value before the reset
 
-The same target fails when it is given the copy's RTL in place of the release's: every run passes there and is reported as not testing ECO 2. The first seven runs (all but ``reset_apb``, which came later) also failed on the routed netlist of release 2.0 in the build folder (``build/flow/final.v``), with the same first messages.
+``tb/rics_held_data_check.sv`` binds a checker into ``rics`` that fails when a held-data bit of the four handshakes from ``pclk`` changes while the receiving domain can still sample it: while the request is high, or while the receiver's first synchronizer stage or its synchronized request is high and its acknowledge is still low. A change at the instant the request falls counts as a change while it is high. It reaches inside the design, so it runs only with the RTL, in the targets of ``tests/handshake_bench.mk``. It does not cover the results that the domains hold for ``pclk`` (``access_read_data``, ``access_refused``), which ``reset_results`` checks at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - target
+     - what it runs
+   * - ``make handshake-bench``
+     - the four runs on the RTL with the checker, in CI
+   * - ``make handshake-bench-netlist``
+     - the four runs on the netlist ``HANDSHAKE_NETLIST``, by default ``$(FLOW)/1_synth.v``; ``make signoff`` runs them on ``$(FLOW)/final.v``
+   * - ``make handshake-bench-release``
+     - the four runs with the checker on a copy of the RTL with the handshakes of release 2.1, which ``tests/cases/handshake/rtl_release_2.1.patch`` restores. It passes only when every run fails, and prints the first messages of each, in CI
+
+On the handshakes of release 2.1 every run fails: ``presetn_run`` at 60 of 100 points (``ph_ready`` falls while ``presetn`` is low, when it falls 0 to 25 ns after the first ``clk_tdc`` edge of the transfer) with 200 checker errors, ``presetn_pixel_out`` at 104 of 133 points (pixel words missing) with 266 checker errors, ``clock_stop`` in the six cases with the clock stopped 0 or 1 cycles after the read (the write is lost), and ``reset_results`` at 80, 80 and 89 of 200 points (for example ``LINES_INVALID read, rst_core_n fell 75.75 ns after the setup edge: completed after 120.0 ns with 00000000 and pslverr 0, counter was 00000002``). The checker's term for the first synchronizer stage adds no failure there. On a copy of the register file that reloads ``tdc_config_run`` whenever its request is low, it adds three failures of ``presetn_run`` to the 23 that the guard without it gives.
+
+The interface leaves open whether a domain access that ends with ``apb_pslverr`` because its domain was seen in reset was performed there, which read data a counter read returns when the domain performs it and is reset before ``pclk`` completes it, and ``apb_prdata`` while ``apb_pslverr`` is high. The bench requires that a refused write is not performed and that a read returns the value before the reset, and does not judge ``apb_prdata`` with ``apb_pslverr``.
+

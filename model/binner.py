@@ -57,9 +57,9 @@ class Binner:
         kind = (record >> 30) & 3
 
         if kind == PHOTON:
-            self.photons = (self.photons + 1) & 0xffffffff
             if self.detector_mask & (1 << ((record >> 8) & 1)):
                 return None
+            self.photons = (self.photons + 1) & 0xffffffff
             wa, wb = self.weights[record & 0x1ff]
             self.add_photon(wa, wb)
             return None

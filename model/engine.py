@@ -2,6 +2,7 @@ from .binner import Binner
 from .core import Core
 
 CONTROL_MASK = 0x3f0f
+REVISION = 2
 
 
 class Engine:
@@ -55,6 +56,10 @@ class Engine:
         if self.core.line_long:
             flags.add("LINE_LONG")
         return flags
+
+    @property
+    def info(self):
+        return (REVISION << 4) | self.core.correlator.lanes
 
     @property
     def counters(self):

@@ -40,6 +40,8 @@ CONTROL_READ = 0x0f
 TABLE_READ = 0x10
 TRAFFIC = 0x11
 END = 0x12
+PHOTONS_MIN = 0x13
+PHOTONS_MAX = 0x14
 
 RESET_TDC = 0
 RESET_CORE = 1
@@ -188,10 +190,14 @@ class Program:
         self.base_pixels = counters["PIXELS"]
         self.base_reads = self.reads
 
-    def check(self, reads_low=None, reads_high=None):
+    def check(self, reads_low=None, reads_high=None, photons=None):
         counters = self.engine.counters
         self.operation(DRAIN, len(self.lower))
-        self.operation(PHOTONS, counters["PHOTONS"] - self.base_photons)
+        if photons is None:
+            self.operation(PHOTONS, counters["PHOTONS"] - self.base_photons)
+        else:
+            self.operation(PHOTONS_MIN, photons[0] - self.base_photons)
+            self.operation(PHOTONS_MAX, photons[1] - self.base_photons)
         self.operation(PIXELS, counters["PIXELS"] - self.base_pixels)
         reads = self.reads - self.base_reads
         self.operation(READS_MIN, reads if reads_low is None else reads_low)
@@ -252,7 +258,8 @@ class Program:
         self.control = late.control
         low_reads, high_reads = sorted((early_reads, late_reads))
         self.reads += low_reads
-        return high_reads - low_reads
+        photons = sorted((early.counters["PHOTONS"], late.counters["PHOTONS"]))
+        return high_reads - low_reads, photons
 
     def split_words(self, photons, value, marker):
         words = set()
@@ -383,8 +390,8 @@ def running_run(generator, table):
             detector = changed if index % 3 else 1 - changed
             photons.append(traffic.photon(detector, ONE_SIGN_BINS))
         rest = [traffic.marker(PIXEL_MARKER)] + traffic.pixel(8) + traffic.line(4)
-        spread = program.live_change(ACQUIRE | mask_bits(new), photons, rest, 150)
-        program.check(program.reads - program.base_reads, program.reads - program.base_reads + spread)
+        spread, photon_bounds = program.live_change(ACQUIRE | mask_bits(new), photons, rest, 150)
+        program.check(program.reads - program.base_reads, program.reads - program.base_reads + spread, photon_bounds)
     program.snapshot()
     program.records([traffic.marker(FRAME_MARKER)])
     program.check()
@@ -407,7 +414,7 @@ def reset_run(generator, table, which):
         for _ in range(6):
             junk += traffic.line(generator.randint(5, 10))
         if which == RESET_APB:
-            # presetn falls in a burst of masked photons, which clk_tdc must count and never read
+            # presetn falls in a burst of masked photons, which clk_tdc must neither count nor read
             program.write_control(ACQUIRE | mask_bits(mask))
             detector = None if mask == 3 else mask - 1
             program.hold(junk + traffic.photons(64, detector), 64)
@@ -459,7 +466,7 @@ def count_limit_run(generator, table):
     program.check()
     program.check_overflow()
 
-    # masked photons past the limit are counted and read nothing
+    # masked photons past the limit are neither counted nor read
     program.snapshot()
     program.records(traffic.photons(600, 1))
     program.check()

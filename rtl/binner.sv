@@ -79,7 +79,7 @@ module binner (
   assign take_photon = take_record && (ph_data[31:30] == RECORD_PHOTON);
   assign stop_insert = stop_pending && room_open && write_open;
 
-  // A photon of a masked detector is counted as accepted, but never reaches the pixel sums or the table.
+  // A photon of a masked detector is accepted, but is not counted and never reaches the pixel sums or the table.
   assign take_bin = take_photon && !detector_mask[ph_data[8]];
 
   // Records are taken under the copy of RUN that was current when ph_ready was decided,
@@ -226,7 +226,7 @@ module binner (
   assign push_data = (stage3_kind == ENTRY_PIXEL) ? {pixel_count, pixel_b, pixel_a} : 32'd0;
 
   // event pulses
-  assign photon_accepted = take_photon;
+  assign photon_accepted = take_bin;
   assign pixel_closed = push && (stage3_kind == ENTRY_PIXEL);
   assign photon_overflow = stage3_photon && count_full && write_open;
 

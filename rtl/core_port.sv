@@ -58,10 +58,9 @@ module core_port (
     .acknowledge(access_acknowledge)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_read_data <= '0;
-    end else if (access_start) begin
+  // no reset, as in the clk_tdc port
+  always_ff @(posedge clk) begin
+    if (access_start) begin
       case (access_address)
         2'd0: access_read_data <= lines_valid;
         2'd1: access_read_data <= lines_invalid;

@@ -51,7 +51,7 @@ module register_file #(
   localparam logic [9:0] INDEX_LINES_INVALID = 10'h007;
   localparam logic [9:0] INDEX_WINDOWS = 10'h008;
   localparam logic [5:0] TIMEOUT_LAST = 6'd63;
-  localparam logic [3:0] REVISION = 4'd1;
+  localparam logic [3:0] REVISION = 4'd2;
 
   typedef enum logic [1:0] {
     APB_IDLE,
@@ -100,14 +100,14 @@ module register_file #(
   logic tdc_config_load;
   logic core_config_load;
 
-  logic tdc_access_start;
-  logic core_access_start;
+  logic tdc_access_begin;
+  logic core_access_begin;
+  logic tdc_access_pending;
+  logic core_access_pending;
   logic tdc_access_idle;
   logic core_access_idle;
   logic tdc_access_done;
   logic core_access_done;
-  logic tdc_access_load;
-  logic core_access_load;
   logic tdc_blocked;
   logic core_blocked;
 
@@ -228,15 +228,29 @@ module register_file #(
   end
 
   // domain access handshakes
-  assign tdc_access_start = (apb_state == APB_TDC) && !tdc_in_reset && !timeout;
-  assign core_access_start = (apb_state == APB_CORE) && !core_in_reset && !timeout;
-  assign tdc_access_load = tdc_access_start && tdc_access_idle;
-  assign core_access_load = core_access_start && core_access_idle;
+  // no access begins while presetn holds the pclk side, or the held data would load at every edge
+  // of a transfer that the master keeps in its setup phase through the reset
+  assign tdc_access_begin = rst_n && select_tdc && !tdc_in_reset && !tdc_blocked;
+  assign core_access_begin = rst_n && select_core && !core_in_reset && !core_blocked;
+
+  // An access loads its held data when it begins, since the request is then low and the receiver
+  // is done with the old data. Its start stays pending, through a time-out too, until the
+  // handshake is idle, so an access that found the acknowledge of the last one still high is
+  // sent when that acknowledge falls.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tdc_access_pending <= 1'b0;
+      core_access_pending <= 1'b0;
+    end else begin
+      tdc_access_pending <= !tdc_in_reset && (tdc_access_begin || (tdc_access_pending && !tdc_access_idle));
+      core_access_pending <= !core_in_reset && (core_access_begin || (core_access_pending && !core_access_idle));
+    end
+  end
 
   handshake_sender u_tdc_access_sender (
     .clk(clk),
     .rst_n(rst_n),
-    .start(tdc_access_start),
+    .start(tdc_access_pending),
     .cancel(tdc_in_reset),
     .acknowledge(tdc_access_acknowledge),
     .request(tdc_access_request),
@@ -247,7 +261,7 @@ module register_file #(
   handshake_sender u_core_access_sender (
     .clk(clk),
     .rst_n(rst_n),
-    .start(core_access_start),
+    .start(core_access_pending),
     .cancel(core_in_reset),
     .acknowledge(core_access_acknowledge),
     .request(core_access_request),
@@ -263,13 +277,13 @@ module register_file #(
       core_blocked <= 1'b0;
     end else begin
       if ((apb_state == APB_TDC) && timeout && !tdc_in_reset && !tdc_access_done) begin
-        tdc_blocked <= !tdc_access_idle;
-      end else if (tdc_access_done || tdc_in_reset || tdc_access_idle) begin
+        tdc_blocked <= 1'b1;
+      end else if (tdc_access_done || tdc_in_reset) begin
         tdc_blocked <= 1'b0;
       end
       if ((apb_state == APB_CORE) && timeout && !core_in_reset && !core_access_done) begin
-        core_blocked <= !core_access_idle;
-      end else if (core_access_done || core_in_reset || core_access_idle) begin
+        core_blocked <= 1'b1;
+      end else if (core_access_done || core_in_reset) begin
         core_blocked <= 1'b0;
       end
     end
@@ -315,7 +329,7 @@ module register_file #(
   end
 
   // configuration and held data, behind one clock gate
-  assign held_enable = control_write || tdc_config_load || core_config_load || tdc_access_load || core_access_load;
+  assign held_enable = control_write || tdc_config_load || core_config_load || tdc_access_begin || core_access_begin;
 
   clock_gate u_held_clock_gate (
     .clk(clk),
@@ -338,41 +352,28 @@ module register_file #(
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tdc_config_run <= 1'b0;
-      tdc_config_detector_mask <= 2'd0;
-      core_config_pixel_out <= 1'b0;
-      core_config_frames_minus_one <= '0;
-    end else begin
-      if (tdc_config_load) begin
-        tdc_config_run <= run;
-        tdc_config_detector_mask <= detector_mask;
-      end
-      if (core_config_load) begin
-        core_config_pixel_out <= pixel_out;
-        core_config_frames_minus_one <= frames_minus_one;
-      end
+  // The held data have no reset: presetn clears the request at once, while the other domain can
+  // still see it through its synchronizer and sample them for up to two of its edges.
+  always_ff @(posedge gated_clk) begin
+    if (tdc_config_load) begin
+      tdc_config_run <= run;
+      tdc_config_detector_mask <= detector_mask;
+    end
+    if (core_config_load) begin
+      core_config_pixel_out <= pixel_out;
+      core_config_frames_minus_one <= frames_minus_one;
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tdc_access_table <= 1'b0;
-      tdc_access_address <= '0;
-      tdc_access_write <= 1'b0;
-      tdc_access_write_data <= '0;
-      core_access_address <= '0;
-    end else begin
-      if (tdc_access_load) begin
-        tdc_access_table <= apb_paddr[11];
-        tdc_access_address <= apb_paddr[11] ? apb_paddr[10:2] : {8'd0, index == INDEX_PIXELS};
-        tdc_access_write <= apb_pwrite;
-        tdc_access_write_data <= apb_pwdata;
-      end
-      if (core_access_load) begin
-        core_access_address <= 2'(index - INDEX_LINES_VALID);
-      end
+  always_ff @(posedge gated_clk) begin
+    if (tdc_access_begin) begin
+      tdc_access_table <= apb_paddr[11];
+      tdc_access_address <= apb_paddr[11] ? apb_paddr[10:2] : {8'd0, index == INDEX_PIXELS};
+      tdc_access_write <= apb_pwrite;
+      tdc_access_write_data <= apb_pwdata;
+    end
+    if (core_access_begin) begin
+      core_access_address <= 2'(index - INDEX_LINES_VALID);
     end
   end
 

@@ -73,11 +73,10 @@ module tdc_port (
   assign table_address = access_address;
   assign table_write_data = access_write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      access_read_data <= '0;
-      access_refused <= 1'b0;
-    end else if (counter_read) begin
+  // The results have no reset: rst_tdc_n drops the acknowledge at once, while pclk can still see it
+  // through its synchronizer and take them.
+  always_ff @(posedge clk) begin
+    if (counter_read) begin
       access_read_data <= access_address[0] ? pixels : photons;
       access_refused <= 1'b0;
     end else if (table_done) begin

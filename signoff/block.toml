@@ -134,7 +134,7 @@ reason = "FIFO words, read only at entries that the synchronized write pointer s
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.tdc_config_run", "u_registers.core_config_pixel_out", "u_registers.core_config_frames_minus_one"]
-reason = "configuration held in pclk registers that change only when a request starts, and loaded on the synchronized request"
+reason = "configuration held in pclk registers without reset that change only when a request starts, and loaded on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
@@ -144,7 +144,7 @@ reason = "the detector mask is held data of the clk_tdc configuration handshake,
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.core_access_address", "u_registers.tdc_access_write_data", "u_registers.tdc_access_write", "u_registers.tdc_access_address", "u_registers.tdc_access_table"]
-reason = "table and counter access held in pclk registers from the request to its acknowledge, and used on the synchronized request"
+reason = "table and counter access held in pclk registers without reset, loaded when an access begins with its request low, held until the acknowledge, and used on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -46,5 +46,5 @@ max = 27
 # copy's RTL and on the ECO's final netlist
 [[extra_bench]]
 top = "rics_photons_tb"
-files = ["eco/eco2/tb/rics_photons_tb.sv"]
+files = ["tb/rics_photons_tb.sv"]
 plusargs = ["+test=mask_none", "+test=mask_detector0", "+test=mask_detector1", "+test=mask_both", "+test=mask_change", "+test=reset_tdc", "+test=reset_apb", "+test=count_limit"]

@@ -1,4 +1,4 @@
-include = ["signoff/rics.limits.toml", "signoff/block.toml"]
+include = ["signoff/rics.limits.toml", "signoff/block.toml", "signoff/benches.toml"]
 design = "design.json"
 
 [vars]

@@ -1,4 +1,4 @@
-include = ["signoff/rics_133.limits.toml", "signoff/block.toml"]
+include = ["signoff/rics_133.limits.toml", "signoff/block.toml", "signoff/benches.toml"]
 design = "design.json"
 
 [vars]

@@ -22,11 +22,14 @@ step() {
 }
 
 step lock signoff lock
-step model python3 -m pytest -q tests
+step bench-copy make bench-copy
+step model make test-model
 step units bash tests/unit/run.sh
 step signoff-function signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step mask-bench make mask-bench MASK_BENCH=build/ci/mask_bench
 step photon-counter make photon-counter MASK_BENCH=build/ci/mask_bench
+step photons-bench make photons-bench
+step handshake-bench make handshake-bench handshake-bench-release
 step synthesis make synth
 step place make place
 step table-pins make check-table-pins
@@ -34,12 +37,6 @@ step floorplan-targets make check-floorplan
 step early-placed signoff run signoff/rics.toml --early build/flow/4_place.odb --out build/ci/early_place
 step lock-133 signoff run signoff/rics_133.toml --only lock --out build/ci/lock_133
 step early-placed-133 signoff run signoff/rics_133.toml --early build/flow/4_place.odb --out build/ci/early_place_133
-step eco2-copy make eco2-copy
-step eco2-model make eco2-test-model
-step eco2-new-tests make eco2-new-tests eco2-new-tests-release
-step eco2-function signoff run signoff/rics_eco2.toml --only lock,design,bench --out build/ci/eco2_function
-step eco2-lock-133 signoff run signoff/rics_133_eco2.toml --only lock --out build/ci/eco2_lock_133
-
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

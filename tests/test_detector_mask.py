@@ -14,7 +14,8 @@ from model.words import (FRAME_MARKER, LINE_MARKER, PHOTON, PIXEL_MARKER, TAG_PI
                          photon_record, pixel_fields, saturate, weight_word, weights_of)
 
 CASES = Path(__file__).parent / "cases" / "detector_mask"
-MASK_VECTORS = Path(__file__).resolve().parents[1] / "tb" / "mask_vectors"
+# the release bench copy that make bench-copy writes
+MASK_VECTORS = Path(__file__).resolve().parents[1] / "build" / "bench" / "tb" / "mask_vectors"
 
 RUN = 0x1
 PIXEL_OUT = 0x2
@@ -54,12 +55,11 @@ class SwappedMaskBinner(Binner):
         return entry
 
 
-class MaskedUncountedBinner(Binner):
+class MaskedCountedBinner(Binner):
     def take(self, record):
-        photons = self.photons
         entry = super().take(record)
         if self.run and is_photon(record) and (self.detector_mask >> detector(record)) & 1:
-            self.photons = photons
+            self.photons = (self.photons + 1) & 0xffffffff
         return entry
 
 
@@ -86,7 +86,7 @@ class LateMaskBinner(Binner):
 VARIANTS = [
     ("mask_detector_zero", SwappedMaskBinner),
     ("mask_detector_one", MaskIgnoredBinner),
-    ("mask_both_detectors", MaskedUncountedBinner),
+    ("mask_both_detectors", MaskedCountedBinner),
     ("mask_count_limit", LimitBeforeMaskBinner),
     ("mask_with_run", LateMaskBinner),
 ]
@@ -158,7 +158,7 @@ def test_mask_equals_filtered_traffic(traffic, mask):
     assert masked.status == filtered.status
 
     photons = sum(1 for record in records if is_photon(record))
-    assert masked.counters == dict(filtered.counters, PHOTONS=photons)
+    assert masked.counters == filtered.counters
     assert filtered.counters["PHOTONS"] < photons
 
 
@@ -173,7 +173,7 @@ def test_both_detectors_masked_gives_empty_pixels(traffic):
     assert all(pixel_fields(data) == (0, 0, 0) for data in pixels)
     assert all(sums == (0, 0, 0) for window in masked.windows for sums in window)
     assert masked.counters["PIXELS"] == plain.counters["PIXELS"]
-    assert masked.counters["PHOTONS"] == plain.counters["PHOTONS"]
+    assert masked.counters["PHOTONS"] == 0
     assert masked.counters["LINES_VALID"] == plain.counters["LINES_VALID"] == 6
 
 

@@ -2,7 +2,7 @@ ECO2 ?= build/eco2
 ECO2_PATCH := eco/eco2/eco2.patch
 ECO2_SOURCES := rtl tb model tests
 ECO2_BENCH := $(ECO2)/bench
-ECO2_NEW_BENCH := eco/eco2/tb/rics_photons_tb.sv
+ECO2_NEW_BENCH := tb/rics_photons_tb.sv
 ECO2_NEW_RUNS := mask_none mask_detector0 mask_detector1 mask_both mask_change reset_tdc reset_apb count_limit
 ECO2_NETLIST ?= $(ECO2)/flow/final.v
 
