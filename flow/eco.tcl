@@ -152,7 +152,7 @@ if {[llength $changed]} {
 
   detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-    repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+    repair_antenna_diodes
     detailed_route -output_drc $build/reports/${to}_drc.rpt -save_guide_updates -verbose 1
   }
 

@@ -166,3 +166,16 @@ proc global_route_plan {{congestion 7_route_congestion.rpt}} {
   global_route -congestion_iterations 100 -congestion_report_file $build/reports/$congestion -verbose
   estimate_parasitics -global_routing
 }
+
+# Diode insertion legalizes the cells around each new diode and leaves them PLACED, fixed spare cells too. The
+# spares keep their places, which the floorplan check holds, so they are fixed again.
+proc repair_antenna_diodes {} {
+  global antenna_cell
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      puts "[$inst getName] left [$inst getPlacementStatus] by the diode repair, fixed again"
+      $inst setPlacementStatus FIRM
+    }
+  }
+}

@@ -13,7 +13,7 @@ global_route_plan
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+repair_antenna_diodes
 check_antennas
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -23,7 +23,7 @@ detailed_route -output_drc $build/reports/7_route_drc.rpt -save_guide_updates -v
 
 # long routed nets can break the antenna rule again, so diodes and routing repeat until none does
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 20
+  repair_antenna_diodes
   detailed_route -output_drc $build/reports/7_route_drc.rpt -save_guide_updates -verbose 1
 }
 check_antennas
