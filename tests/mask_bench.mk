@@ -7,7 +7,8 @@ MASK_BENCH_FILES := $(BENCH)/tb/rics_tb.sv tb/rics_mask_tb.sv
 mask_sources_rtl = $(RTL_FILES)
 mask_sources_synth = $(FLOW)/1_synth.v
 mask_sources_final = $(FLOW)/final.v
-$(MASK_BENCH)/%/sources.md5: $(BENCH)/tb/rics_tb.sv
+# the bench copy as a prerequisite of each build; a pattern rule without a recipe would add nothing
+$(foreach variant,rtl synth final,$(MASK_BENCH)/$(variant)/sources.md5): $(BENCH)/tb/rics_tb.sv
 $(eval $(call bench_rules,mask,rics_tb,$(MASK_BENCH),$(MASK_BENCH_FILES)))
 
 # The mask programs with every weight-table read counted need the bind of tb/rics_mask_tb.sv, which the sign-off
