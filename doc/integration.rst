@@ -504,12 +504,12 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 * A table access while a record is in the binner pipeline, which cannot be timed from the ports, a status event and its write-1-to-clear in the same ``pclk`` cycle, two ``CONTROL`` writes during one transfer, and any ``LANES`` other than the built value (Verification, Not covered).
 * Capture with ``scan_mode`` at 1 and ``scan_en`` at 0, which is not a mode of the constraints. Only ``func`` and ``shift`` are timed.
 * The block's drop with a chip grid that reaches only some of the TopMetal1 pins. Sign-off holds every pin shape at the supply, and the block's 1% share rests on the estimate in Supply.
-* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, so the clearance is the project's own measurement (``make route-plan`` with ``STAGE=final``): 1.95 um to a strap and 0.58 um to a via pad, against the rule's 0.42 um, on the final database of route-21's rebuilt trial layout, which is byte for byte that of run |run|.
+* Spacing of the clock trunk's wires to the supply straps beyond the LEF rule. Sign-off holds non-default-rule nets to the LEF spacing only, so the clearance is the project's own measurement (``make route-plan`` with ``STAGE=final``): 0.69 um to a strap and 0.47 um to a via pad, against the rule's 0.42 um, on the final database of run |run|.
 
 .. figures of the release run
 
-.. |run| replace:: route-22
-.. |commit| replace:: 2af8aa3
+.. |run| replace:: route-25
+.. |commit| replace:: 4011eaf
 
 .. outline, macros and pins
 
@@ -542,56 +542,56 @@ Sign-off of run |run| passed, but the following are not checked by it or by the 
 .. |tm1 straps| replace:: 51
 .. |tm1 first vss| replace:: 27.88
 .. |tm1 y| replace:: 10.71 to 870.03
-.. |power| replace:: 50.1 mW
-.. |ir vdd mv| replace:: 0.99 mV
-.. |ir vss mv| replace:: 0.91 mV
-.. |ir vdd pct| replace:: 0.082%
-.. |ir vss pct| replace:: 0.076%
-.. |run 133| replace:: route-22
-.. |power 133| replace:: 54.9 mW
-.. |ir vdd mv 133| replace:: 1.09 mV
-.. |ir vss mv 133| replace:: 1.01 mV
-.. |ir vdd pct 133| replace:: 0.091%
-.. |ir vss pct 133| replace:: 0.084%
+.. |power| replace:: 50.4 mW
+.. |ir vdd mv| replace:: 1.08 mV
+.. |ir vss mv| replace:: 0.92 mV
+.. |ir vdd pct| replace:: 0.090%
+.. |ir vss pct| replace:: 0.077%
+.. |run 133| replace:: route-25
+.. |power 133| replace:: 55.3 mW
+.. |ir vdd mv 133| replace:: 1.20 mV
+.. |ir vss mv 133| replace:: 1.02 mV
+.. |ir vdd pct 133| replace:: 0.100%
+.. |ir vss pct 133| replace:: 0.085%
 
 .. clock arrivals
 
 .. |cap clk_core| replace:: 38.3 fF
-.. |cap clk_tdc| replace:: 95.0 fF
-.. |cap pclk| replace:: 79.6 fF
+.. |cap clk_tdc| replace:: 103.6 fF
+.. |cap pclk| replace:: 79.0 fF
 .. |core mean slow| replace:: 1.834
-.. |core min slow| replace:: 1.563
-.. |core max slow| replace:: 2.033
-.. |core mean fast| replace:: 0.830
-.. |core min fast| replace:: 0.716
-.. |core max fast| replace:: 0.918
-.. |macros mean slow| replace:: 1.521
+.. |core min slow| replace:: 1.555
+.. |core max slow| replace:: 2.017
+.. |core mean fast| replace:: 0.831
+.. |core min fast| replace:: 0.719
+.. |core max fast| replace:: 0.914
+.. |macros mean slow| replace:: 1.506
 .. |macros min slow| replace:: 1.447
-.. |macros max slow| replace:: 1.583
-.. |macros mean fast| replace:: 0.672
-.. |macros min fast| replace:: 0.651
-.. |macros max fast| replace:: 0.688
-.. |tdc mean slow| replace:: 0.977
-.. |tdc min slow| replace:: 0.933
-.. |tdc max slow| replace:: 1.012
-.. |tdc mean fast| replace:: 0.431
-.. |tdc min fast| replace:: 0.407
-.. |tdc max fast| replace:: 0.457
-.. |apb mean slow| replace:: 0.968
-.. |apb min slow| replace:: 0.898
-.. |apb max slow| replace:: 1.052
+.. |macros max slow| replace:: 1.586
+.. |macros mean fast| replace:: 0.675
+.. |macros min fast| replace:: 0.648
+.. |macros max fast| replace:: 0.716
+.. |tdc mean slow| replace:: 0.986
+.. |tdc min slow| replace:: 0.939
+.. |tdc max slow| replace:: 1.027
+.. |tdc mean fast| replace:: 0.436
+.. |tdc min fast| replace:: 0.408
+.. |tdc max fast| replace:: 0.458
+.. |apb mean slow| replace:: 0.969
+.. |apb min slow| replace:: 0.887
+.. |apb max slow| replace:: 1.065
 .. |apb mean fast| replace:: 0.423
-.. |apb min fast| replace:: 0.392
-.. |apb max fast| replace:: 0.453
-.. |offsets slow| replace:: 0.252 to 0.387 ns
-.. |offsets fast| replace:: 0.140 to 0.176 ns
+.. |apb min fast| replace:: 0.385
+.. |apb max fast| replace:: 0.462
+.. |offsets slow| replace:: 0.251 to 0.390 ns
+.. |offsets fast| replace:: 0.112 to 0.179 ns
 
 .. timing
 
-.. |shift hold| replace:: +0.062 ns
+.. |shift hold| replace:: +0.063 ns
 
 .. scan chains
 
 .. |chain core| replace:: 654 or 655
 .. |chain tdc| replace:: 877
-.. |chain apb| replace:: 151
+.. |chain apb| replace:: 153

@@ -366,6 +366,8 @@ Sign-off's coverage and mutant checks run the twelve runs on the RTL. The figure
      - 19 of 20 (95%)
      - 18 of 20 (90%), 1 more proved equivalent
 
+Release 3.0's RTL, with the release bench and both extra benches (photon and handshake), gave 99.57% of lines (916 of 920) and 98.23% of branches (389 of 396), 29 of 30 mutants and 19 of 20 in control logic in the default draw (``signoff run --only lock,design,bench,coverage,mutants`` in a working build folder, on the RTL of commit 5bcafc4). The release run route-25 gave the same figures in its sign-off of both grades. The second draw (``--seed 2``, same folder) caught 26 of 30 with 2 more proved equivalent, and 18 of 20 with 1 more proved equivalent, with the survivors of release 2.0 listed below. The new survivor of the default draw is listed below with draw 1.
+
 Before the checks for the survivors below were added, the same draws caught 28 of 30 and 19 of 20, and 25 of 30 (83.3%, under the bar of 85%) and 16 of 20. Every survivor of either draw has a test or stays listed here with the reason that no short run can tell it apart at the ports.
 
 .. list-table::
@@ -384,6 +386,9 @@ Before the checks for the survivors below were added, the same draws caught 28 o
    * - 1
      - ``binner.sv:166``: ``table_start`` inverted as the condition of ``pin_address <= table_address``
      - survives. The table's address register then takes the held access address in every idle cycle, so it holds that address when the access starts. It differs only for an access that starts in the ``clk_tdc`` cycle after a photon is accepted, which needs ``RUN`` to fall and the photon port to close for a flush in the cycle in which the access request arrives. The ports cannot time that (see Not covered).
+   * - 1
+     - ``tdc_port.sv:53``: ``config_start`` stuck at 1 as the condition of the ``RUN`` and mask load in ``clk_tdc``
+     - survives since release 3.0. ``clk_tdc`` then takes ``RUN`` and the mask from the held data in every cycle instead of on the synchronized request. The held data keep their value through ``presetn`` and change only when a request starts, so the only change at the ports is that a ``CONTROL`` write takes effect up to two ``clk_tdc`` edges earlier, and after ``rst_tdc_n`` ``RUN`` returns from the held data before the resent ``CONTROL`` arrives, while ``ph_ready`` is normally still low for the flush. The interface leaves both latencies open, so no run can tell the two apart. In release 2.1, where ``presetn`` cleared the held data, the photon bench's ``reset_apb`` caught it.
    * - 2
      - ``tdc_port.sv:90``: ``PHOTONS`` bit 25 stuck at 0
      - caught by ``photon_counter`` (``make photon-counter``, outside sign-off, 54.1 s): ``PHOTONS`` reads 0x0000_0000 instead of 0x0200_0000 after 2\ :sup:`25` photons. The bit is first set by photon 2\ :sup:`25`, which no run of the sign-off list can afford, so sign-off's draw still counts the mutant as a survivor.
@@ -425,16 +430,22 @@ Continuous integration
      - what it runs
    * - ``lock``
      - ``signoff lock``, the locked limits against the project's copies
+   * - ``bench-copy``
+     - ``make bench-copy``, the release bench in ``build/bench/tb/``
    * - ``model``
-     - ``python3 -m pytest -q tests``: the reference model, its cases and vectors, the mask model tests and the committed mask programs against their generator
+     - ``make test-model``: the reference model, its cases and vectors, the mask model tests and the release bench's mask programs against their generator
    * - ``units``
      - ``tests/unit/run.sh``, the core engine's unit bench at ``LANES`` 4 to 8
    * - ``signoff-function``
-     - ``signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants``, the twelve runs with coverage and the default draw of mutants
+     - ``signoff run signoff/rics.toml --only lock,design,bench,coverage,mutants``, the twelve runs of the release bench, with coverage and the default draw of mutants over them and the photon and handshake benches
    * - ``mask-bench``
      - ``make mask-bench``, the eleven mask programs on the RTL with the weight-table reads counted
    * - ``photon-counter``
      - ``make photon-counter``, the long run that counts 2\ :sup:`25` + 3 photons on the same build
+   * - ``photons-bench``
+     - ``make photons-bench``, the photon bench on the RTL
+   * - ``handshake-bench``
+     - ``make handshake-bench handshake-bench-release``, the handshake bench with the held-data checker on the RTL, and on release 2.1's handshakes, where every run must fail
    * - ``synthesis``, ``place``
      - ``make synth place``, the flow through global placement
    * - ``table-pins``, ``floorplan-targets``

@@ -265,3 +265,21 @@ Runs
      - not run (incremental)
      - 0 (sign-off deck), 0 router violations
      - 687,171 (no cell changed)
+   * - route-24
+     - tree of 5bcafc4 in the working build folder; fresh clones of 5bcafc4 and 8da3068
+     - release 3.0 trials, from synthesis to GDS: the final floorplan check failed on a spare flip-flop left ``PLACED`` by the diode repair (fixed in 8da3068); ``rics_133`` sign-off of the trial database passed every check but ``record``; the clone of 8da3068 stopped in its own checks on the mask bench's missing bench copy (fixed in 4011eaf)
+     - +0.246 at 7.5 ns (+1.054 at 8.333 ns)
+     - 0
+     - +0.063 (func and shift, fast)
+     - 0 (global route)
+     - 0 (sign-off deck), 0 router violations
+     - 689,171
+   * - route-25
+     - 4011eaf, fresh clone, release 3.0
+     - ``make signoff`` from an empty build folder: the new layout of release 3.0 (ECO 2's change in the RTL, the handshakes mended), every own check, ``rics`` and ``rics_133`` SIGNOFF PASS (190 min)
+     - +0.246 at 7.5 ns (+1.054 at 8.333 ns)
+     - 0
+     - +0.063 (func and shift, fast)
+     - 0 (global route)
+     - 0 (sign-off deck), 0 router violations
+     - 689,171 (679,428 without the spares)
