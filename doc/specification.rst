@@ -76,7 +76,7 @@ A photon therefore reaches its pixel sums three cycles after acceptance. Markers
 
 ``ph_ready`` is high only when the FIFO has room for every marker that could be in the four stages, judged from the write side's synchronized read pointer. When the ``clk_tdc`` copy of ``RUN`` falls, ``ph_ready`` is held low until a stop enters the pipeline, one cycle later or once the pixel FIFO has room for it, so the stop follows every record accepted before it.
 
-The detector mask is applied at acceptance. A 2:1 select on ``ph_data[8]`` picks the mask bit of the photon's detector from ``u_tdc_port.detector_mask``, and a set bit gates the photon out of ``stage1_photon``, out of the table enable register and out of the photon counter's enable (``photon_accepted``). The photon still raises ``photon_accepted``, so ``PHOTONS`` counts it, but it reads no table entry and never reaches the sum update. It therefore cannot add to the count or set ``PHOTON_OVERFLOW``. The table address register still loads from a masked photon, which is harmless with the enable low. Markers are never masked. The applied mask acts one cycle before the binner's registered copy of ``RUN``, so when ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask and then discarded with the stopped pixel.
+The detector mask is applied at acceptance. A 2:1 select on ``ph_data[8]`` picks the mask bit of the photon's detector from ``u_tdc_port.detector_mask``, and a set bit gates the photon out of ``stage1_photon``, out of the table enable register and out of the photon counter's enable (``photon_accepted``). The photon reads no table entry and never reaches the sum update. It therefore cannot add to the count or set ``PHOTON_OVERFLOW``. The table address register still loads from a masked photon, which is harmless with the enable low. Markers are never masked. The applied mask acts one cycle before the binner's registered copy of ``RUN``, so when ``RUN`` falls in the same transfer as a mask change, the photon accepted in that cycle is judged under the new mask and then discarded with the stopped pixel.
 
 The table macro's pins (address, data, enable, write) are driven by registers without asynchronous reset. An asynchronous ``rst_tdc_n`` then cannot change a macro pin inside the macro's setup and hold window, and the table keeps its contents through a reset in mid-traffic. The registers' next state is held idle while the domain is in reset. APB table accesses use the same pin registers while the binner is stopped and empty.
 
