@@ -303,7 +303,7 @@ Each reset is asserted asynchronously and released through a reset synchronizer 
    * - ``rst_tdc_n``
      - Binner pipeline and running pixel cleared, ``ph_ready`` low, photon and pixel counters cleared. The table keeps its contents. ``clk_core`` flushes the pixel FIFO with ``clk_tdc`` after the release, then closes its open line as invalid and abandons the open window (``WINDOW_LOST`` if it held a line). Sums of lines already closed are discarded with the window. Correlation restarts at the next frame marker. The applied ``DETECTOR_MASK`` is cleared with the rest of the domain, and ``RUN`` with it, so no record is binned under the cleared mask. ``pclk`` sends the whole of ``CONTROL`` again after the release, and the mask returns in the same transfer as ``RUN``.
    * - ``rst_core_n``
-     - Line ring, correlator, accumulator and result stream cleared. ``res_valid`` falls at once, so a dump in progress is cut. ``ph_ready`` falls within four ``clk_tdc`` cycles, and records accepted before it falls are discarded with the FIFO, which is flushed after the release. Pixel markers that have not reached the pixel FIFO when ``ph_ready`` falls are discarded without being counted in ``PIXELS``. After the release the accumulator writes zero to all 512 lags (512 cycles) before any sum is added. ``pclk`` sets ``WINDOW_LOST`` if ``RUN`` is 1, and sends ``CONTROL`` again. The resent ``CONTROL`` reaches ``clk_core`` before the first record after the flush, and the first line after the flush is judged on the pixels received after it. The mask applied in ``clk_tdc`` stays as it is, and the resent ``CONTROL`` carries the same value.
+     - Line ring, correlator, accumulator and result stream cleared. ``res_valid`` falls at once, so a dump in progress is cut. ``ph_ready`` falls within four ``clk_tdc`` cycles, and records accepted before it falls are discarded with the FIFO, which is flushed after the release. No result word follows the release until records accepted after the flush arrive. Pixel markers that have not reached the pixel FIFO when ``ph_ready`` falls are discarded without being counted in ``PIXELS``. After the release the accumulator writes zero to all 512 lags (512 cycles) before any sum is added. ``pclk`` sets ``WINDOW_LOST`` if ``RUN`` is 1, and sends ``CONTROL`` again. The resent ``CONTROL`` reaches ``clk_core`` before the first record after the flush, and the first line after the flush is judged on the pixels received after it. The mask applied in ``clk_tdc`` stays as it is, and the resent ``CONTROL`` carries the same value.
    * - ``presetn``
      - ``CONTROL``, ``STATUS`` and the handshakes' ``pclk`` sides cleared, which clears ``DETECTOR_MASK``. The data held for a transfer or an access to another domain are kept, so a transfer or access that the domain has already seen is completed there as written. ``apb_pready`` is low during the reset. After the release ``CONTROL`` (now 0, so ``RUN`` is 0 and no detector is masked) is sent to both domains, which then stop. Until that transfer arrives, ``clk_tdc`` keeps its ``RUN`` and mask, and ``clk_core`` its ``PIXEL_OUT`` and ``FRAMES_MINUS_ONE``.
 

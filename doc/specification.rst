@@ -91,7 +91,7 @@ The FIFO has 16 entries of 34 bits in flip-flops, with Gray-coded pointers synch
 4. The read side, on seeing the request low, lowers the acknowledge, and gives the ring writer one stop entry before the next FIFO entry.
 5. The write side, on seeing the acknowledge low, resumes.
 
-The extra cycle in steps 2 and 3 lets each cleared pointer pass its synchronizer before the other side acts on the handshake. While the read side sees ``clk_tdc`` in reset, or has left its own reset without a flush, pop is held off. The stop in step 4 closes the ring writer's open line as invalid and abandons the open window (DR4).
+The extra cycle in steps 2 and 3 lets each cleared pointer pass its synchronizer before the other side acts on the handshake. While the read side sees ``clk_tdc`` in reset, or has left its own reset without a flush, pop is held off. Its output register, which offers one entry to the ring writer, is cleared by ``rst_core_n`` together with the ring writer, so an entry that waited there when the reset fell is never taken. The stop in step 4 closes the ring writer's open line as invalid and abandons the open window (DR4).
 
 Line ring and ring writer
 -------------------------

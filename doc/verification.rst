@@ -417,6 +417,8 @@ Before the checks for the survivors below were added, the same draws caught 28 o
      - ``accumulator.sv:431``: ``dump_full`` stuck at 0 in ``dump_finish``
      - caught by ``dump_ready``: the window is counted in ``WINDOWS`` when lag 510 leaves the accumulator, while the host still holds lags 510 and 511 back
 
+One fault outside both draws, ``pixel_fifo.sv:278`` with the clear of ``entry_valid`` at ``rst_core_n`` left out, is caught by the handshake bench's ``core_reset_stalled`` (``make handshake-bench-fault``, under Register file handshakes). With that run among the extra benches, the default draw gave release 3.0's figures again in a working build: 99.57% of lines, 98.23% of branches, 29 of 30 and 19 of 20 mutants, with the same two survivors.
+
 Continuous integration
 ----------------------
 
@@ -445,7 +447,7 @@ Continuous integration
    * - ``photons-bench``
      - ``make photons-bench``, the photon bench on the RTL
    * - ``handshake-bench``
-     - ``make handshake-bench handshake-bench-release``, the handshake bench with the held-data checker on the RTL, and on release 2.1's handshakes, where every run must fail
+     - ``make handshake-bench handshake-bench-release handshake-bench-fault``, the handshake bench with the held-data checker on the RTL, its four handshake runs on release 2.1's handshakes, where each must fail, and ``core_reset_stalled`` on the copy with the pixel FIFO's entry register left out of ``rst_core_n``, where it must fail
    * - ``synthesis``, ``place``
      - ``make synth place``, the flow through global placement
    * - ``table-pins``, ``floorplan-targets``
@@ -572,6 +574,8 @@ Register file handshakes
      - ``RUN`` = 0. A ``TABLE`` read completes, ``clk_tdc`` stops 0, 1 or 2 of its cycles later, a ``TABLE`` write then ends with ``apb_pslverr`` after the time-out, ``STATUS`` shows ``ACCESS_TIMEOUT`` and ``TDC_BLOCKED``, and accesses while blocked end with ``apb_pslverr``. ``clk_tdc`` runs again 10, 40 or 70 ``pclk`` cycles later (nine cases). Once ``TDC_BLOCKED`` clears, the entry must read back the written data
    * - ``reset_results``
      - ``rst_tdc_n`` or ``rst_core_n`` falling at 200 points 0.5 ns apart, from four ``pclk`` cycles before the completion of a domain access to one after it, held 100 ns: a ``TABLE`` write refused because ``RUN`` is 1 must end with ``apb_pslverr`` and leave the entry unchanged, a ``TABLE`` read must end with ``apb_pslverr`` or the entry's data, and a ``LINES_INVALID`` read with ``apb_pslverr`` or the counter's value before the reset
+   * - ``core_reset_stalled``
+     - ``CONTROL`` = 0x0000_0003, photons and pixel markers at one record a ``clk_tdc`` cycle with a line marker in place of about one pixel marker in 16, and ``res_ready`` low until ``ph_ready`` has been low for 40 ``clk_tdc`` cycles, so that words wait in the pixel FIFO and the engine. The photon port then goes idle and ``rst_core_n`` falls at 8 points spread over one ``clk_core`` period, held 100 ns, with ``res_ready`` rising at the release or 500 ns after it. Once ``STATUS`` shows ``clk_core`` running and ``CONFIG_BUSY`` is clear, and 40 ``clk_tdc`` cycles later, no result word may have arrived since the release, ``ph_ready`` must be high, and ``LINES_INVALID`` and ``LINES_VALID`` must read 0. A line marker, a line of 256 pixels of 0 to 2 photons and a second line marker must then give exactly 258 words: a line end word of 0 pixels, the 256 pixel words with their counts, and a valid line end word of 256 pixels, with both line counters at 1
 
 ``tb/rics_held_data_check.sv`` binds a checker into ``rics`` that fails when a held-data bit of the four handshakes from ``pclk`` changes while the receiving domain can still sample it: while the request is high, or while the receiver's first synchronizer stage or its synchronized request is high and its acknowledge is still low. A change at the instant the request falls counts as a change while it is high. It reaches inside the design, so it runs only with the RTL, in the targets of ``tests/handshake_bench.mk``. It does not cover the results that the domains hold for ``pclk`` (``access_read_data``, ``access_refused``), which ``reset_results`` checks at the ports.
 
@@ -582,13 +586,17 @@ Register file handshakes
    * - target
      - what it runs
    * - ``make handshake-bench``
-     - the four runs on the RTL with the checker, in CI
+     - the five runs on the RTL with the checker, in CI
    * - ``make handshake-bench-netlist``
-     - the four runs on the netlist ``HANDSHAKE_NETLIST``, by default ``$(FLOW)/1_synth.v``; ``make signoff`` runs them on ``$(FLOW)/final.v``
+     - the five runs on the netlist ``HANDSHAKE_NETLIST``, by default ``$(FLOW)/1_synth.v``; ``make signoff`` runs them on ``$(FLOW)/final.v``
    * - ``make handshake-bench-release``
-     - the four runs with the checker on a copy of the RTL with the handshakes of release 2.1, which ``tests/cases/handshake/rtl_release_2.1.patch`` restores. It passes only when every run fails, and prints the first messages of each, in CI
+     - every run but ``core_reset_stalled``, with the checker, on a copy of the RTL with the handshakes of release 2.1, which ``tests/cases/handshake/rtl_release_2.1.patch`` restores. It passes only when every run fails, and prints the first messages of each, in CI
+   * - ``make handshake-bench-fault``
+     - ``core_reset_stalled`` with the checker on a copy of the RTL whose pixel FIFO leaves its entry register toward the ring writer out of ``rst_core_n`` (``tests/cases/handshake/fifo_entry_not_reset.patch``). It passes only when the run fails, and prints its first messages, in CI
 
-On the handshakes of release 2.1 every run fails: ``presetn_run`` at 60 of 100 points (``ph_ready`` falls while ``presetn`` is low, when it falls 0 to 25 ns after the first ``clk_tdc`` edge of the transfer) with 200 checker errors, ``presetn_pixel_out`` at 104 of 133 points (pixel words missing) with 266 checker errors, ``clock_stop`` in the six cases with the clock stopped 0 or 1 cycles after the read (the write is lost), and ``reset_results`` at 80, 80 and 89 of 200 points (for example ``LINES_INVALID read, rst_core_n fell 75.75 ns after the setup edge: completed after 120.0 ns with 00000000 and pslverr 0, counter was 00000002``). The checker's term for the first synchronizer stage adds no failure there. On a copy of the register file that reloads ``tdc_config_run`` whenever its request is low, it adds three failures of ``presetn_run`` to the 23 that the guard without it gives.
+On the handshakes of release 2.1 each of the four runs fails: ``presetn_run`` at 60 of 100 points (``ph_ready`` falls while ``presetn`` is low, when it falls 0 to 25 ns after the first ``clk_tdc`` edge of the transfer) with 200 checker errors, ``presetn_pixel_out`` at 104 of 133 points (pixel words missing) with 266 checker errors, ``clock_stop`` in the six cases with the clock stopped 0 or 1 cycles after the read (the write is lost), and ``reset_results`` at 80, 80 and 89 of 200 points (for example ``LINES_INVALID read, rst_core_n fell 75.75 ns after the setup edge: completed after 120.0 ns with 00000000 and pslverr 0, counter was 00000002``). The checker's term for the first synchronizer stage adds no failure there. On a copy of the register file that reloads ``tdc_config_run`` whenever its request is low, it adds three failures of ``presetn_run`` to the 23 that the guard without it gives.
+
+On the copy whose entry register is left out of ``rst_core_n``, ``core_reset_stalled`` fails at 8 of 8 points with 23 errors. The word that waited in the entry register when the reset fell is taken by the ring writer after the release, so the stop that follows the flush closes a line of one pixel: ``1 result words after the release before any new record, the first with tag 1 and data 00000001``, then ``LINES_INVALID reads 1 after the reset, before any new record`` and ``LINES_INVALID reads 2 after one empty line, expected 1``.
 
 The interface leaves open whether a domain access that ends with ``apb_pslverr`` because its domain was seen in reset was performed there, which read data a counter read returns when the domain performs it and is reset before ``pclk`` completes it, and ``apb_prdata`` while ``apb_pslverr`` is high. The bench requires that a refused write is not performed and that a read returns the value before the reset, and does not judge ``apb_prdata`` with ``apb_pslverr``.
 

@@ -5,6 +5,7 @@ module rics_handshake_tb;
   localparam bit [11:0] CONTROL_ADDRESS = 12'h000;
   localparam bit [11:0] STATUS_ADDRESS = 12'h004;
   localparam bit [11:0] PHOTONS_ADDRESS = 12'h010;
+  localparam bit [11:0] LINES_VALID_ADDRESS = 12'h018;
   localparam bit [11:0] LINES_INVALID_ADDRESS = 12'h01C;
   localparam bit [11:0] TABLE_ADDRESS = 12'h800;
 
@@ -20,11 +21,13 @@ module rics_handshake_tb;
   localparam bit [1:0] KIND_PIXEL = 2'd1;
   localparam bit [1:0] KIND_LINE = 2'd2;
   localparam bit [1:0] TAG_PIXEL = 2'd0;
+  localparam bit [1:0] TAG_LINE = 2'd1;
 
   localparam real APB_PERIOD = 20.0;
   localparam real TDC_PERIOD = 12.5;
   localparam real RESET_NS = 100.0;
   localparam int MAX_SHOWN_ERRORS = 40;
+  localparam int STALLED_POINTS = 8;
 
   // Every rising edge of clk_tdc, at start and after each restart, lies 1.1 ns past a multiple of 2.5 ns after a
   // rising edge of pclk, so it never meets a pclk edge or a presetn edge of the sweeps.
@@ -161,6 +164,8 @@ module rics_handshake_tb;
 
   // photon port: pixels of 0 to 5 photons, one record a cycle
   bit stream_on;
+  bit stream_lines;
+  bit port_hold;
   int photons_left;
   int photons_in_pixel;
   int records_taken;
@@ -179,6 +184,7 @@ module rics_handshake_tb;
     end else begin
       record[31:30] = KIND_PIXEL;
       photons_left = random_below(6);
+      if (stream_lines && random_below(16) == 0) record[31:30] = KIND_LINE;
     end
     return record;
   endfunction
@@ -198,7 +204,9 @@ module rics_handshake_tb;
       ready_dropped = 1;
       fail("ph_ready fell while presetn was low or before it, with RUN = 1 in both CONTROL writes");
     end
-    if (ph_valid && !ph_ready) begin
+    if (port_hold) begin
+      ph_valid <= 1'b0;
+    end else if (ph_valid && !ph_ready) begin
       ph_valid <= 1'b1;
     end else if (stream_on) begin
       ph_valid <= 1'b1;
@@ -712,6 +720,119 @@ module rics_handshake_tb;
     result_sweep(2, "rst_core_n swept across a LINES_INVALID read", LINES_INVALID_ADDRESS, 32'd0);
   endtask
 
+  // rst_core_n with the result stream stalled
+  bit capture_on;
+  bit [33:0] captured_words [$];
+
+  always @(posedge clk_core) begin
+    if (capture_on && res_valid && res_ready) captured_words.push_back({res_tag, res_data});
+  end
+
+  // res_ready is held low until the pixel FIFO is full and ph_ready has been low for 40 clk_tdc cycles, so words
+  // wait in the engine when rst_core_n falls. The reset clears the line ring and the open line, and the records
+  // accepted before it are discarded with the FIFO, so no word may follow the release and LINES_INVALID must read
+  // 0 until new records arrive. A line marker, a line of 256 pixels and a second line marker must then give
+  // exactly their own words.
+  task automatic stalled_reset_point(real offset_ns, bit late_ready, output string where);
+    bit [31:0] value;
+    bit [33:0] word;
+    bit [33:0] wanted;
+    int low_cycles;
+    int photons;
+    int counts [$];
+    where = $sformatf("rst_core_n fell %0.2f ns after a clk_core edge, res_ready rose %0s", offset_ns,
+                      late_ready ? "500 ns after the release" : "at the release");
+
+    @(posedge clk_core);
+    #(1.0);
+    res_ready = 1'b0;
+    photons_left = random_below(6);
+    stream_on = 1;
+    low_cycles = 0;
+    for (int cycle = 0; cycle < 5000 && low_cycles < 40; cycle++) begin
+      @(posedge clk_tdc);
+      low_cycles = ph_ready ? 0 : low_cycles + 1;
+    end
+    if (low_cycles < 40) fail($sformatf("%s: ph_ready never stayed low with res_ready low", where));
+    stream_on = 0;
+    port_hold = 1;
+
+    @(posedge clk_core);
+    #(offset_ns);
+    rst_core_n = 1'b0;
+    #(RESET_NS);
+    captured_words.delete();
+    capture_on = 1;
+    rst_core_n = 1'b1;
+    if (late_ready) #(500.0);
+    res_ready = 1'b1;
+    wait_recovered(CORE_RESET, where);
+    repeat (40) @(posedge clk_tdc);
+    if (!ph_ready) fail($sformatf("%s: ph_ready still low after the recovery", where));
+    if (captured_words.size() != 0) begin
+      fail($sformatf("%s: result word with tag %0d and data %h after the release before any new record, %0d in all",
+                     where, captured_words[0][33:32], captured_words[0][31:0], captured_words.size()));
+    end
+    apb_read(LINES_INVALID_ADDRESS, value);
+    if (value != 0) fail($sformatf("%s: LINES_INVALID reads %0d after the reset, before any new record", where, value));
+    apb_read(LINES_VALID_ADDRESS, value);
+    if (value != 0) fail($sformatf("%s: LINES_VALID reads %0d after the reset, before any new record", where, value));
+
+    captured_words.delete();
+    records_to_send.push_back({KIND_LINE, 30'(random_word())});
+    for (int pixel = 0; pixel < 256; pixel++) begin
+      photons = random_below(3);
+      repeat (photons) records_to_send.push_back({KIND_PHOTON, 30'(random_word())});
+      records_to_send.push_back({KIND_PIXEL, 30'(random_word())});
+      counts.push_back(photons);
+    end
+    records_to_send.push_back({KIND_LINE, 30'(random_word())});
+    port_hold = 0;
+    for (int wait_step = 0; wait_step < 400 && captured_words.size() < 258; wait_step++) #(100.0);
+    #(500.0);
+    capture_on = 0;
+
+    if (captured_words.size() != 258) begin
+      fail($sformatf("%s: %0d result words for two line markers and 256 pixels, expected 258", where,
+                     captured_words.size()));
+    end
+    foreach (captured_words[index]) begin
+      word = captured_words[index];
+      if (index == 0) wanted = {TAG_LINE, 32'd0};
+      else if (index == 257) wanted = {TAG_LINE, 1'b1, 22'd0, 9'd256};
+      else if (index < 257) wanted = {TAG_PIXEL, 8'(counts[index - 1]), word[23:0]};
+      else wanted = 34'd0;
+      if (word != wanted) begin
+        fail($sformatf("%s: word %0d after the reset has tag %0d and data %h, expected tag %0d and data %h", where,
+                       index, word[33:32], word[31:0], wanted[33:32], wanted[31:0]));
+        break;
+      end
+    end
+    apb_read(LINES_INVALID_ADDRESS, value);
+    if (value != 1) fail($sformatf("%s: LINES_INVALID reads %0d after one empty line, expected 1", where, value));
+    apb_read(LINES_VALID_ADDRESS, value);
+    if (value != 1) fail($sformatf("%s: LINES_VALID reads %0d after one line of 256 pixels, expected 1", where, value));
+  endtask
+
+  task automatic test_core_reset_stalled();
+    int failed;
+    int errors_before;
+    string where;
+    configure(RUN_AND_PIXEL_OUT);
+    stream_lines = 1;
+    failed = 0;
+    for (int point = 0; point < STALLED_POINTS; point++) begin
+      errors_before = error_count;
+      stalled_reset_point(0.4 + point * core_period / STALLED_POINTS, point % 2 == 1, where);
+      if (error_count != errors_before) begin
+        failed++;
+        $display("rics_handshake_tb: failed point: %s", where);
+      end
+    end
+    $display("rics_handshake_tb: rst_core_n with the result stream stalled, %0d of %0d points failed", failed,
+             STALLED_POINTS);
+  endtask
+
   // Each test runs in a process of its own, since the simulator inlines every task into the process that calls it.
   event test_start;
   bit test_done;
@@ -748,6 +869,14 @@ module rics_handshake_tb;
     end
   end
 
+  initial begin
+    @(test_start);
+    if (test_name == "core_reset_stalled") begin
+      test_core_reset_stalled();
+      test_done = 1;
+    end
+  end
+
   // main sequence
   initial begin
     error_count = 0;
@@ -755,6 +884,9 @@ module rics_handshake_tb;
     clocks_set = 0;
     tdc_clock_on = 1;
     stream_on = 0;
+    stream_lines = 0;
+    port_hold = 0;
+    capture_on = 0;
     ready_watch = 0;
     ready_dropped = 0;
     records_taken = 0;
@@ -796,7 +928,7 @@ module rics_handshake_tb;
 
     power_on();
     case (test_name)
-      "presetn_run", "presetn_pixel_out", "clock_stop", "reset_results": begin
+      "presetn_run", "presetn_pixel_out", "clock_stop", "reset_results", "core_reset_stalled": begin
         -> test_start;
         wait (test_done);
       end

@@ -29,7 +29,7 @@ step signoff-function signoff run signoff/rics.toml --only lock,design,bench,cov
 step mask-bench make mask-bench MASK_BENCH=build/ci/mask_bench
 step photon-counter make photon-counter MASK_BENCH=build/ci/mask_bench
 step photons-bench make photons-bench
-step handshake-bench make handshake-bench handshake-bench-release
+step handshake-bench make handshake-bench handshake-bench-release handshake-bench-fault
 step synthesis make synth
 step place make place
 step table-pins make check-table-pins

@@ -67,7 +67,7 @@ which needs the installed tools of the machine: `signoff` (the project's sign-of
 
 | target | what it does |
 |---|---|
-| `make ci` | the lock, the release bench copy, model tests, unit bench, `signoff run --only lock,design,bench,coverage,mutants` with the extra benches, the mask bench, the photon bench and the handshake bench on the RTL (the last also on release 2.1's handshakes, where every run must fail), synthesis, placement, floorplan and weight-table pin checks, and `signoff run --early` of both grades on the placed database |
+| `make ci` | the lock, the release bench copy, model tests, unit bench, `signoff run --only lock,design,bench,coverage,mutants` with the extra benches, the mask bench, the photon bench and the handshake bench on the RTL (the last also on release 2.1's handshakes, where each of its four handshake runs must fail, and on a copy whose pixel FIFO leaves its entry register out of `rst_core_n`, where `core_reset_stalled` must fail), synthesis, placement, floorplan and weight-table pin checks, and `signoff run --early` of both grades on the placed database |
 | `make bench-copy` | the release bench in `build/bench/tb/`: `tb/` with `tb/rics_tb_2.1.patch` applied |
 | `make test-model` | the model tests (`python3 -m pytest -q tests`), after `make bench-copy` |
 | `make synth`, `floorplan`, `pdn`, `place` | flow stages, each saved as a database in `build/flow/`; the floorplan stage places the spare pool and reports the starting utilization with and without it |
@@ -81,7 +81,7 @@ which needs the installed tools of the machine: `signoff` (the project's sign-of
 | `make mask-bench`, `mask-bench-synth`, `mask-bench-netlist` | the mask programs with every weight-table read counted, on the RTL, the synthesized and the routed netlist (sign-off's bench and gate-level checks run the same programs through the ports only, since the count reaches inside the macro) |
 | `make photon-counter` | the long run of the bench that counts 2^25 + 3 photons, outside sign-off's list for its length, which catches a stuck bit 25 of `PHOTONS` |
 | `make photons-bench`, `photons-bench-synth`, `photons-bench-netlist` | the photon bench on the RTL, the synthesized and the routed netlist |
-| `make handshake-bench`, `handshake-bench-netlist`, `handshake-bench-release` | the handshake bench with the held-data checker on the RTL, without it on a netlist (by default the routed one), and on release 2.1's handshakes, where every run must fail |
+| `make handshake-bench`, `handshake-bench-netlist`, `handshake-bench-release`, `handshake-bench-fault` | the handshake bench with the held-data checker on the RTL, without it on a netlist (by default the routed one), its four handshake runs on release 2.1's handshakes, where each must fail, and `core_reset_stalled` on a copy whose pixel FIFO leaves its entry register out of `rst_core_n`, where it must fail |
 | `make all-flow`, `checks` | every flow result from synthesis to GDS, then every own check of the routed block |
 | `make views`, `check-views`, `pin-order`, `picture` | hand-off views, their check against the flow's reports of each grade and the abstract's check, the pin orders in doc/pins.rst after checking them against the frozen orders, and pictures of the routed block with the spare clusters framed |
 | `make signoff` | the block from synthesis to GDS, its own checks and views, then `signoff run` of `rics` and `rics_133` side by side with 6 jobs each (logs in `build/signoff/`, times of each part in `build/signoff/times.txt`); fails if any of them fails. `SIGNOFF_FLAGS=--record` writes the figures of both to runs/signoff.csv |
@@ -114,6 +114,10 @@ Closed in release 3.0 (route-25, commit 4011eaf):
 - The interface states the outcomes that it left open or stated falsely: the wait state of an access set up in the first `pclk` cycle after `presetn`, order independence up to the count limit, `ph_ready` while a stop waits for room in the pixel FIFO, `ph_valid` falling without a transfer, long lines, frame end counts, throughput for every `LANES`, writes to `INFO` and the counters, `CONFIG_BUSY`, a domain seen in reset during an access, pixel markers lost at `rst_core_n`, stopped domain clocks, and what `presetn` keeps.
 - CI: `.ci/run` in a fresh clone of 4011eaf with an empty HOME passed its 16 steps in 1,399 s (23.3 minutes, while the release run's flow ran beside it), and in a fresh clone of 8da3068 in 1,450 s; the commits after 4011eaf change only `README.md`, `doc/` and `runs/`.
 - The pending list is empty.
+
+Added after release 3.0, with no change of RTL or flow (figures from a working build of the commit that adds the run):
+
+- The handshake bench has a fifth run, `core_reset_stalled`: `rst_core_n` falls at 8 points across a `clk_core` period while `res_ready` low has backed the pixel FIFO up to the photon port, and after the release no result word may arrive and both line counters must read 0 until new records come, after which a line marker, a line of 256 pixels and a line marker must give exactly their 258 words. It passes on the RTL at both grades' periods and on the synthesized netlist, and fails at 8 of 8 points on a copy whose pixel FIFO leaves its entry register out of `rst_core_n` (`make handshake-bench-fault`, in CI). With it, `signoff run --only lock,design,bench,coverage,mutants` gives the figures of route-25 again (99.57% of lines, 98.23% of branches, 29 of 30 and 19 of 20 mutants). The interface now states that no result word follows the release of `rst_core_n` until records accepted after the flush arrive.
 
 Open:
 
