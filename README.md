@@ -115,9 +115,9 @@ Closed in release 3.0 (route-25, commit 4011eaf):
 - CI: `.ci/run` in a fresh clone of 4011eaf with an empty HOME passed its 16 steps in 1,399 s (23.3 minutes, while the release run's flow ran beside it), and in a fresh clone of 8da3068 in 1,450 s; the commits after 4011eaf change only `README.md`, `doc/` and `runs/`.
 - The pending list is empty.
 
-Added after release 3.0, with no change of RTL or flow (figures from a working build of the commit that adds the run):
+Added after release 3.0 in commit 3bb800b, with no change of RTL or flow (figures from a working build of that commit):
 
-- The handshake bench has a fifth run, `core_reset_stalled`: `rst_core_n` falls at 8 points across a `clk_core` period while `res_ready` low has backed the pixel FIFO up to the photon port, and after the release no result word may arrive and both line counters must read 0 until new records come, after which a line marker, a line of 256 pixels and a line marker must give exactly their 258 words. It passes on the RTL at both grades' periods and on the synthesized netlist, and fails at 8 of 8 points on a copy whose pixel FIFO leaves its entry register out of `rst_core_n` (`make handshake-bench-fault`, in CI). With it, `signoff run --only lock,design,bench,coverage,mutants` gives the figures of route-25 again (99.57% of lines, 98.23% of branches, 29 of 30 and 19 of 20 mutants). The interface now states that no result word follows the release of `rst_core_n` until records accepted after the flush arrive.
+- The handshake bench has a fifth run, `core_reset_stalled`: `rst_core_n` falls at 8 points across a `clk_core` period while `res_ready` low has backed the pixel FIFO up to the photon port, and after the release no result word may arrive and both line counters must read 0 until new records come, after which a line marker, a line of 256 pixels and a line marker must give exactly their 258 words. It passes on the RTL at both grades' periods, on the synthesized netlist and on the routed netlist of the flow rebuilt from the unchanged flow inputs, and fails at 8 of 8 points on a copy whose pixel FIFO leaves its entry register out of `rst_core_n` (`make handshake-bench-fault`, in CI). With it, `signoff run --only lock,design,bench,coverage,mutants` gives the figures of route-25 again (99.57% of lines, 98.23% of branches, 29 of 30 and 19 of 20 mutants). The interface now states that no result word follows the release of `rst_core_n` until records accepted after the flush arrive. CI in a fresh clone of 3bb800b with an empty HOME passed its 16 steps in 1,143 s, beside the flow.
 
 Open:
 
